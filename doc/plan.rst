@@ -1,0 +1,409 @@
+==============================
+Sustenance-OCU specification
+==============================
+
+The object classifier unit (OCU) sits behind the pixel classifier of the
+food sorter. It takes one hyperspectral pixel per cycle, finds the
+8-connected foreground objects on the belt line by line, keeps a running
+record of each object's band sums and class counts in SRAM, and grades
+every finished object with a linear discriminant. One 64-bit result per
+object goes to the ejector scheduler. The block is one flat IHP SG13G2
+macro, level ``ocu``, clocked at 120 MHz, with eight single-port SRAM
+macros. The Python model in ``model/`` is the reference for every result
+and for the order of results.
+
+Normal operation
+================
+
+A frame is the pixel stream between two configuration packets. Pixels
+arrive on ``s_axis`` one per beat, a line at a time, ``tuser[0]`` on the
+first pixel of a line and ``tlast`` on the last. Each pixel carries 12
+band values and 8 class scores. The pixel's top class is the class with
+the highest score, and ties go to the lower class index. A pixel whose top
+class is not the belt class is foreground.
+
+A run is a maximal sequence of foreground pixels on one line. While a run
+passes, the front end sums its band values (12 sums of 23 bits) and counts
+its pixels by top class (8 counts of 12 bits), and notes its first and
+last x position. A run ends at the first belt pixel after it or at the end
+of its line. Only valid beats move the x position and the run state, so a
+gap in ``tvalid`` never splits a run.
+
+The matcher compares each run with the runs of the previous line. Two runs
+``[s, e]`` on the current line and ``[s', e']`` on the previous line touch
+when ``s' <= e + 1`` and ``e' >= s - 1``, with both sides computed in 12
+bits so that x = 0 and x = 2047 compare correctly. A run that touches no
+previous run starts a new object under a new label. A run that touches
+one or more objects joins the first of them in x order, and every other
+object that it touches is folded into that first one. Each object keeps
+a record of 512 bits in the four record SRAMs. At the end of a line, every
+object that had a run on the previous line and none on this one is
+closed, and its record is graded.
+
+The scorer computes, for each of 8 grades g,
+``score[g] = bias[g] * pixels + sum over f of weight[g][f] * feature[f]``
+in exact signed arithmetic, where the 20 features are the 12 band sums
+and the 8 class counts of the object. The grade with the highest score
+wins, and ties go to the lower grade. The result beat gives the grade, the
+pixel count, the x extent and the last line of the object.
+
+Example
+-------
+
+With the belt class 0 and a line width of 8, take three lines, where
+``#`` is a foreground pixel::
+
+    line 0   .##..##.
+    line 1   .######.
+    line 2   ........
+
+Line 0 gives runs [1,2] and [5,6], which start objects with labels 0 and
+1. The run [1,6] on line 1 touches both. It is added to label 0, and label
+1 is folded into label 0. Line 2 has no run, so at its end label 0 closes
+with 10 pixels, x from 1 to 6, last line 1. One result leaves.
+
+Ports
+=====
+
+The ports are listed in the interface description, with the beat
+formats, the configuration opcodes and what is seen at each port. Every
+port is registered at the boundary, and no input reaches an output
+through logic alone.
+
+Lines and frames
+================
+
+Line ends
+---------
+
+A line ends at the first of these:
+
+* a beat with ``tlast`` (a clean end when it is the beat at x = width - 1,
+  otherwise flag ``SHORT_LINE``),
+* the beat at x = width - 1 without ``tlast`` (flag ``LONG_LINE``),
+* a pixel beat with ``tuser[0]`` while a line is open (flag
+  ``START_IN_LINE``); that beat then starts the next line at x = 0,
+* a configuration beat while a line is open (flag ``CONFIG_IN_LINE``).
+
+After a ``LONG_LINE`` end, pixel beats are accepted and discarded up to
+and including the next beat with ``tlast``, or up to the next beat with
+``tuser[0]`` or the next configuration beat, which is then taken as
+usual. Discarded beats push nothing, so one extra beat cannot start a
+spurious line that would close every object on the belt.
+
+A line is open from its first accepted pixel. Every line end pushes a run
+for the open run, if any, and then a line-end token. Lines are numbered
+from 0 at the start of each frame, modulo 65,536.
+
+Configuration packets and frame ends
+------------------------------------
+
+Beats with ``tuser[1]`` set are configuration beats. Consecutive
+configuration beats form a packet, which ends at a beat with ``tlast``.
+The first beat of a packet ends the frame. The open line, if any, ends
+with flag ``CONFIG_IN_LINE``, every live object is closed and graded, its
+results leave, and the summary beat enters the result queue. Only then
+are the packet's beats applied, in order. An empty frame (a packet right
+after another packet, or right after reset) still gives its summary beat.
+
+========  =================  =========================================
+opcode    name               action
+========  =================  =========================================
+0         ``END_FRAME``      none besides the frame end
+1         ``WIDTH``          line width from ``tdata[31:16]``; a value
+                             of 0 or above 2048 is refused with flag
+                             ``WIDTH_REFUSED`` and the old width kept
+2         ``BELT``           belt class from ``tdata[18:16]``
+3         ``COEF``           coefficient word ``tdata[127:64]`` to
+                             address ``tdata[21:16]``
+other                        flag ``UNKNOWN_OPCODE``, no other action
+========  =================  =========================================
+
+The opcode is ``tdata[3:0]``. After reset the width is 2048 and the belt
+class is 0. Coefficients are not defined after reset and must be loaded
+before the first frame that has objects.
+
+Flags
+-----
+
+Flags are sticky for a frame and are reported in its summary beat, then
+cleared. A flag raised while a packet is applied (``WIDTH_REFUSED``,
+``UNKNOWN_OPCODE``) belongs to the next frame.
+
+====  =====================  ===========================================
+bit   name                   raised when
+====  =====================  ===========================================
+0     ``SHORT_LINE``         ``tlast`` came before x = width - 1
+1     ``LONG_LINE``          x reached width - 1 without ``tlast``
+2     ``START_IN_LINE``      ``tuser[0]`` came while a line was open
+3     ``CONFIG_IN_LINE``     a configuration beat came while a line was
+                             open
+4     ``WIDTH_REFUSED``      a ``WIDTH`` of 0 or above 2048
+5     ``UNKNOWN_OPCODE``     an opcode above 3
+6     ``LIST_FULL``          a run was dropped because the current run
+                             list already held 256 runs
+7     ``NO_LABEL``           a new run was dropped because no label was
+                             free
+====  =====================  ===========================================
+
+Labels and objects
+==================
+
+The matcher works on the runs of one line at a time, in x order, with a
+line-end token after each line. For each current run it:
+
+#. finds the previous-line runs that touch it, in x order,
+#. resolves each one's label to its root through the link table,
+#. drops the run if the current run list already holds 256 runs,
+#. if no previous run touches it, takes a new label (or drops the run if
+   no label is free), issues ``INIT`` and marks the label live,
+#. otherwise issues ``ADD`` to the first root, then ``FOLD`` of each other
+   distinct root into the first, in x order, and links each folded root
+   to the first,
+#. writes the run with its label into the current run list and marks the
+   label continued.
+
+A dropped run is not written to the run list, adds to no object, folds
+nothing, and counts in the summary's dropped-run count with its flag.
+
+Label states
+------------
+
+Each of the 256 labels is free, live or merged. ``INIT`` makes a free
+label live. A fold makes the folded label merged. At a line-end token,
+every live label that was not continued on that line closes and becomes
+free, in ascending label order. A merged label becomes free at the second
+line-end token after its fold, because the run list written on the fold's
+line can still name it during the next line. A frame end closes every live
+label in ascending order, frees all labels and empties the previous-line
+run list.
+
+A new label is the first free label above the last one allocated, in
+rotating order (after reset and after each frame end the search starts at
+0). Rotating keeps a recently closed label, whose record may not yet be
+fetched, out of use as long as possible. A closed label counts as free
+for allocation and for the drop decision whether or not its record has
+been fetched. An ``INIT`` of a label whose fetch is still pending waits
+for the fetch, which changes timing only.
+
+Links
+-----
+
+The link table holds one parent label per label. ``INIT`` sets a label's
+parent to itself. A fold sets the folded root's parent to the surviving
+root. Every link read sees every link write issued before it, and a
+previous-line run that still touches the next current run is resolved
+again for that run, so a stale root can never undo a fold or form a link
+cycle. A walk through the table rewrites the entries that it passes to the
+root.
+
+Object records
+==============
+
+A record is two 256-bit words at SRAM address ``{label, word}``. Word w of
+the record is split into four 64-bit slices, slice k in record macro k.
+Fields that do not fit one slice run from word 0 into word 1 of the same
+macro, low part first, and the carry between the two parts is registered
+between the two update cycles.
+
+=====  ======  ==========  ===========================
+macro  word    bits        field
+=====  ======  ==========  ===========================
+0      0       15:0        pixel count (16)
+0      0       43:16       band sum 0 (28)
+0      0       63:44       band sum 1, bits 19:0
+0      1       7:0         band sum 1, bits 27:20
+0      1       35:8        band sum 2
+0      1       63:36       band sum 3
+1      0       27:0        band sum 4
+1      0       55:28       band sum 5
+1      0       63:56       band sum 6, bits 7:0
+1      1       19:0        band sum 6, bits 27:8
+1      1       47:20       band sum 7
+1      1       63:48       class count 0 (16)
+2      0       27:0        band sum 8
+2      0       55:28       band sum 9
+2      0       63:56       band sum 10, bits 7:0
+2      1       19:0        band sum 10, bits 27:8
+2      1       47:20       band sum 11
+2      1       63:48       class count 1
+3      0       15:0        class count 2
+3      0       31:16       class count 3
+3      0       47:32       class count 4
+3      0       63:48       class count 5
+3      1       15:0        class count 6
+3      1       31:16       class count 7
+3      1       42:32       x minimum (11)
+3      1       53:43       x maximum (11)
+3      1       63:54       zero
+=====  ======  ==========  ===========================
+
+The last line of an object is not stored, because it is known when the
+object closes. An empty record has every sum and count zero, x minimum
+2047 and x maximum 0, so that the first contribution sets the extent
+through the ordinary minimum and maximum.
+
+Record commands
+---------------
+
+The record sequencer runs one command at a time and keeps the matcher's
+order.
+
+============  =====================================================
+command       effect
+============  =====================================================
+``INIT``      record := run (a zero operand, never the bypass)
+``ADD``       record += run, under the pixel limit rule
+``FOLD``      target record += source record, under the pixel limit
+              rule; the source record is dead afterwards
+``CLOSE``     queue the label for grading, with its last line
+``FRAME_END`` queue the frame's summary behind every close
+``FETCH``     read a queued record into the scorer's feature buffer
+============  =====================================================
+
+Adding a contribution C to a record R takes the sums and counts added and
+the x extent as minimum and maximum.
+
+Pixel limit
+-----------
+
+An object closes with the limit flag when it reaches 65,535 pixels. With
+n pixels in R and m in C:
+
+* n + m < 65,535: R := R + C.
+* n + m = 65,535: R + C closes with the limit flag, and R := empty.
+* n + m > 65,535: R closes as it stands with the limit flag, and R := C.
+
+A limit close takes its place in the close order at the command that
+causes it, behind every close already queued, and its last line is the
+line of that command. Closing an empty record (after an exact limit, the
+object had no further run) gives no result and no object count.
+
+Close order
+-----------
+
+Results leave in the order of the close events in the command stream:
+line-end closes in ascending label order at their token, limit closes at
+their command, frame-end closes in ascending label order, then the summary.
+The model reproduces this order exactly, under any back-pressure.
+
+Scorer
+======
+
+The coefficient memory holds 168 signed 16-bit values, four to a 64-bit
+word, value i in word i / 4 at bits ``16 * (i mod 4) + 15 : 16 * (i mod 4)``.
+Weight ``weight[g][f]`` is value ``20 g + f`` and ``bias[g]`` is value
+``160 + g``, so words 0 to 41 are used. Features 0 to 11 are the band sums
+(28 bits, unsigned) and 12 to 19 the class counts (16 bits, unsigned).
+Scores need 49 bits signed. The pixel count multiplies the bias as an
+unsigned 16-bit number.
+
+Results
+=======
+
+==========  ==============================================================
+bits        object result (``m_axis_tlast`` = 0)
+==========  ==============================================================
+2:0         grade
+3           limit flag
+19:4        pixel count
+30:20       x minimum
+41:31       x maximum
+57:42       last line
+62:58       zero
+63          0
+==========  ==============================================================
+
+==========  ==============================================================
+bits        frame summary (``m_axis_tlast`` = 1)
+==========  ==============================================================
+15:0        objects reported in the frame (saturates at 65,535)
+31:16       dropped runs (saturates)
+47:32       lines in the frame (saturates)
+55:48       flags
+62:56       zero
+63          1
+==========  ==============================================================
+
+Reset
+=====
+
+``rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer. While the block is in reset, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. After reset the matcher clears the link table,
+one entry a cycle, and ``s_axis_tready`` stays low until that ends.
+Nothing in the SRAMs is assumed after reset, coefficients included. The
+pass-through registers have no reset, so a reset of the OCU never breaks
+the raw-spectrum stream.
+
+Units
+=====
+
+================  ========================================================
+unit              job
+================  ========================================================
+``ocu_axis_in``   input register and two-entry skid buffer, registered
+                  ``tready``, split of pixel and configuration beats
+``ocu_config``    line width, belt class, coefficient writes, line-end
+                  rules, frame-end handshake, front-end flags
+``ocu_pixel``     top class, foreground, x position, run start and end
+``ocu_run_acc``   band sums, class counts and extent of the open run
+``ocu_run_queue`` tokens from the pixel rate to the object rate
+``ocu_matcher``   overlap test, link walks, run lists, commands, line-end
+                  and frame-end closes
+``ocu_label_pool``label states and rotating allocation, in flops
+``ocu_record``    record sequencer and four ``ocu_record_slice`` units
+``ocu_scorer``    close queue, fetch, feature buffer, ``LANES`` copies of
+                  ``ocu_mac_lane``, bias multiplier, grade, result format
+``ocu_axis_out``  two-entry result queue and ``m_axis`` handshake
+``ocu_passthru``  the 137-bit bus in two register stages
+================  ========================================================
+
+Internal interfaces
+-------------------
+
+Units pass messages with a valid and ready pair, and a message moves in a
+cycle where both are high. The formats are in ``ocu_pkg``.
+
+* Front end to matcher: ``token_t``. A run token carries one finished
+  run. A line-end token follows the last run of every line. A frame-end
+  token follows the line-end token of the frame's last line and carries
+  the front end's flags.
+* Matcher to record sequencer: ``cmd_t``, in issue order. ``INIT`` and
+  ``ADD`` carry the run, ``FOLD`` its source label, ``CLOSE`` the last
+  line, and ``FRAME_END`` the dropped-run count, the line count and the
+  flags of the whole frame.
+* Record sequencer to scorer: closes in command order into the close
+  queue, and the fetched or limit-closed record into the feature buffer.
+* Scorer to front end: ``frame_done``, one cycle high when the summary beat
+  has entered the result queue.
+* Front end to scorer: coefficient writes (``coef_write``,
+  ``coef_address[5:0]``, ``coef_data[63:0]``), only while no frame is
+  being graded.
+* Matcher to front end: ``clear_done``, high once the link table has been
+  cleared after reset.
+
+SRAM wrappers
+-------------
+
+Every SRAM sits behind a wrapper with the same pins: ``clk``, ``select``,
+``write``, ``address``, ``write_data`` and ``read_data``. A read gives its
+data after the clock edge that takes it, and ``read_data`` holds until the
+next read. The wrapper ties the BIST inputs off, the bit mask high and
+``A_DLY`` high.
+
+==================  ==================================  ==============
+wrapper             macro                               instances
+==================  ==================================  ==============
+``ocu_sram_512x64``  RM_IHPSG13_1P_512x64_c2_bm_bist    ``u_rec0`` to
+                                                        ``u_rec3``
+``ocu_sram_256x32``  RM_IHPSG13_1P_256x32_c2_bm_bist    ``u_runs0``,
+                                                        ``u_runs1``
+``ocu_sram_256x16``  RM_IHPSG13_1P_256x16_c2_bm_bist    ``u_links``
+``ocu_sram_64x64``   RM_IHPSG13_1P_64x64_c2_bm_bist     ``u_coef``
+==================  ==================================  ==============
+
+The clock gate wrapper ``ocu_clock_gate`` (``clk``, ``enable``,
+``test_enable``, ``gated_clk``) holds one sg13g2_slgcp_1, with
+``scan_en`` as its test enable. ``ocu_reset_sync`` holds the two-flop
+reset synchronizer, bypassed by ``scan_mode``.
