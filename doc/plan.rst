@@ -89,11 +89,15 @@ After a ``LONG_LINE`` end, pixel beats are accepted and discarded up to
 and including the next beat with ``tlast``, or up to the next beat with
 ``tuser[0]`` or the next configuration beat, which is then taken as
 usual. Discarded beats push nothing, so one extra beat cannot start a
-spurious line that would close every object on the belt.
+spurious line that would close every object on the belt. A discarded beat
+with ``tuser[0]`` ends the discard even when it also has ``tlast``, and is
+taken as the first pixel of a line.
 
-A line is open from its first accepted pixel. Every line end pushes a run
-for the open run, if any, and then a line-end token. Lines are numbered
-from 0 at the start of each frame, modulo 65,536.
+A line is open from its first accepted pixel. A pixel beat that comes
+while no line is open starts a line at x = 0 whether ``tuser[0]`` is set
+or not, and raises no flag. Every line end pushes a run for the open run,
+if any, and then a line-end token. Lines are numbered from 0 at the start
+of each frame, modulo 65,536.
 
 Configuration packets and frame ends
 ------------------------------------
@@ -121,7 +125,13 @@ other                        flag ``UNKNOWN_OPCODE``, no other action
 
 The opcode is ``tdata[3:0]``. After reset the width is 2048 and the belt
 class is 0. Coefficients are not defined after reset and must be loaded
-before the first frame that has objects.
+before the first frame that has objects. A ``COEF`` to an address from 42
+to 63 is written but never read.
+
+A beat with ``tuser[1]`` is a configuration beat whatever its ``tuser[0]``.
+A pixel beat that comes before the packet's ``tlast`` also ends the packet,
+without a flag. The next configuration beat then starts a new packet and
+ends the frame again.
 
 Flags
 -----
@@ -164,7 +174,9 @@ line-end token after each line. For each current run it:
    label continued.
 
 A dropped run is not written to the run list, adds to no object, folds
-nothing, and counts in the summary's dropped-run count with its flag.
+nothing, and counts in the summary's dropped-run count with its flag. It
+marks no label continued either, so an object that only the dropped run
+touched closes at the end of that line.
 
 Label states
 ------------
@@ -249,17 +261,17 @@ Record commands
 The record sequencer runs one command at a time and keeps the matcher's
 order.
 
-============  =====================================================
-command       effect
-============  =====================================================
-``INIT``      record := run (a zero operand, never the bypass)
-``ADD``       record += run, under the pixel limit rule
-``FOLD``      target record += source record, under the pixel limit
-              rule; the source record is dead afterwards
-``CLOSE``     queue the label for grading, with its last line
-``FRAME_END`` queue the frame's summary behind every close
-``FETCH``     read a queued record into the scorer's feature buffer
-============  =====================================================
+==============  =====================================================
+command         effect
+==============  =====================================================
+``INIT``        record := run (a zero operand, never the bypass)
+``ADD``         record += run, under the pixel limit rule
+``FOLD``        target record += source record, under the pixel limit
+                rule; the source record is dead afterwards
+``CLOSE``       queue the label for grading, with its last line
+``FRAME_END``   queue the frame's summary behind every close
+``FETCH``       read a queued record into the scorer's feature buffer
+==============  =====================================================
 
 Adding a contribution C to a record R takes the sums and counts added and
 the x extent as minimum and maximum.
@@ -278,6 +290,11 @@ A limit close takes its place in the close order at the command that
 causes it, behind every close already queued, and its last line is the
 line of that command. Closing an empty record (after an exact limit, the
 object had no further run) gives no result and no object count.
+
+In general the last line of a result is the line of the last ``INIT``,
+``ADD`` or ``FOLD`` that targeted its label. A line-end close therefore
+reports the line before its token, and a frame-end close the frame's last
+line.
 
 Close order
 -----------
@@ -325,6 +342,9 @@ bits        frame summary (``m_axis_tlast`` = 1)
 63          1
 ==========  ==============================================================
 
+The object count includes limit closes. The line count includes every
+line end of the frame, also the one that the closing packet forces.
+
 Reset
 =====
 
@@ -339,25 +359,25 @@ the raw-spectrum stream.
 Units
 =====
 
-================  ========================================================
-unit              job
-================  ========================================================
-``ocu_axis_in``   input register and two-entry skid buffer, registered
-                  ``tready``, split of pixel and configuration beats
-``ocu_config``    line width, belt class, coefficient writes, line-end
-                  rules, frame-end handshake, front-end flags
-``ocu_pixel``     top class, foreground, x position, run start and end
-``ocu_run_acc``   band sums, class counts and extent of the open run
-``ocu_run_queue`` tokens from the pixel rate to the object rate
-``ocu_matcher``   overlap test, link walks, run lists, commands, line-end
-                  and frame-end closes
-``ocu_label_pool``label states and rotating allocation, in flops
-``ocu_record``    record sequencer and four ``ocu_record_slice`` units
-``ocu_scorer``    close queue, fetch, feature buffer, ``LANES`` copies of
-                  ``ocu_mac_lane``, bias multiplier, grade, result format
-``ocu_axis_out``  two-entry result queue and ``m_axis`` handshake
-``ocu_passthru``  the 137-bit bus in two register stages
-================  ========================================================
+==================  ========================================================
+unit                job
+==================  ========================================================
+``ocu_axis_in``     input register and two-entry skid buffer, registered
+                    ``tready``, split of pixel and configuration beats
+``ocu_config``      line width, belt class, coefficient writes, line-end
+                    rules, frame-end handshake, front-end flags
+``ocu_pixel``       top class, foreground, x position, run start and end
+``ocu_run_acc``     band sums, class counts and extent of the open run
+``ocu_run_queue``   tokens from the pixel rate to the object rate
+``ocu_matcher``     overlap test, link walks, run lists, commands, line-end
+                    and frame-end closes
+``ocu_label_pool``  label states and rotating allocation, in flops
+``ocu_record``      record sequencer and four ``ocu_record_slice`` units
+``ocu_scorer``      close queue, fetch, feature buffer, ``LANES`` copies of
+                    ``ocu_mac_lane``, bias multiplier, grade, result format
+``ocu_axis_out``    two-entry result queue and ``m_axis`` handshake
+``ocu_passthru``    the 137-bit bus in two register stages
+==================  ========================================================
 
 Internal interfaces
 -------------------
@@ -392,16 +412,14 @@ data after the clock edge that takes it, and ``read_data`` holds until the
 next read. The wrapper ties the BIST inputs off, the bit mask high and
 ``A_DLY`` high.
 
-==================  ==================================  ==============
-wrapper             macro                               instances
-==================  ==================================  ==============
-``ocu_sram_512x64``  RM_IHPSG13_1P_512x64_c2_bm_bist    ``u_rec0`` to
-                                                        ``u_rec3``
-``ocu_sram_256x32``  RM_IHPSG13_1P_256x32_c2_bm_bist    ``u_runs0``,
-                                                        ``u_runs1``
-``ocu_sram_256x16``  RM_IHPSG13_1P_256x16_c2_bm_bist    ``u_links``
-``ocu_sram_64x64``   RM_IHPSG13_1P_64x64_c2_bm_bist     ``u_coef``
-==================  ==================================  ==============
+=====================  ===================================  ===============================
+wrapper                macro                                instances
+=====================  ===================================  ===============================
+``ocu_sram_512x64``    RM_IHPSG13_1P_512x64_c2_bm_bist      ``u_rec0`` to ``u_rec3``
+``ocu_sram_256x32``    RM_IHPSG13_1P_256x32_c2_bm_bist      ``u_runs0``, ``u_runs1``
+``ocu_sram_256x16``    RM_IHPSG13_1P_256x16_c2_bm_bist      ``u_links``
+``ocu_sram_64x64``     RM_IHPSG13_1P_64x64_c2_bm_bist       ``u_coef``
+=====================  ===================================  ===============================
 
 The clock gate wrapper ``ocu_clock_gate`` (``clk``, ``enable``,
 ``test_enable``, ``gated_clk``) holds one sg13g2_slgcp_1, with

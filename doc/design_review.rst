@@ -1,0 +1,202 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviews that had only
+the requirements and the plan. Each one worked concrete cases through the
+plan and reported only faults that it could show with a failing case.
+DR-1 to DR-22 come from the first round, DR-23 to DR-28 from a second
+reading of the plan. Every fix below is in the specification. The last
+column names the testbench run (``+test=NAME``), model test or layout run
+that covers the case. The status of each run is in the README's results
+table and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Twelve 28-bit sums and eleven wider fields cannot each sit inside one
+       64-bit slice word.
+     - serious
+     - A field may run from word 0 into word 1 of the same macro, with its
+       carry registered. Bit map in the specification, section "Object
+       records".
+     - ``limit`` (sums near 2^28, counts near 65,535, x at 0 and 2047);
+       item-7 loop slack report
+   * - DR-2
+     - An object at 65,000 pixels takes a 600-pixel run. Word 0 is
+       overwritten before the limit is seen, or a same-cycle compare steers
+       256 DIN bits.
+     - serious
+     - Pixel count in word 0, registered limit test, old record to the
+       feature buffer before any write.
+     - ``limit``; loop slack report
+   * - DR-3
+     - Closes at line end block the one-object scorer for 15 x 42 cycles, so
+       sustained throughput falls to 0.78.
+     - serious
+     - A close only queues the label (depth 32), and the scorer fetches the
+       record when free.
+     - ``workload`` (``FIGURE sustained_throughput``)
+   * - DR-4
+     - A stale root folds A into B after B was folded into A, so the links
+       form a cycle and sums count twice.
+     - serious
+     - Each previous run is resolved again for each current run, and link
+       reads see every earlier link write.
+     - ``shapes`` (the P1 to P3 frame, the W bottom giving one result of 13
+       pixels, the 4x6 frame); model tests
+   * - DR-5
+     - 137 objects on one line and 120 new dots on the next need label 257,
+       and a waiting matcher deadlocks.
+     - serious
+     - A run that finds the run list full or no free label is dropped,
+       counted and flagged.
+     - ``overflow``
+   * - DR-6
+     - Long result back-pressure makes a latency check fail by construction.
+     - serious
+     - The latency bound holds while ``m_axis_tready`` is high, and only
+       such runs print the figure.
+     - ``backpressure`` (results checked, no latency figure)
+   * - DR-7
+     - An 80 um gap in the record block gives 333 tracks for about 525
+       wires.
+     - serious
+     - A 200 um gap with the record block flush east.
+     - floorplan check; congestion at the first global route
+   * - DR-8
+     - Runs at x = 0 wrap in 11 bits and do not touch, and width 2048
+       wraps the x counter.
+     - minor
+     - Overlap in 12 bits, width 0 or above 2048 refused, a line ends at
+       the configured width.
+     - ``shapes`` (x = 0 and 2047), ``config``
+   * - DR-9
+     - A signed 16 x 16 bias multiplier reads 40,000 pixels as negative.
+     - minor
+     - Signed 16 by unsigned 16.
+     - ``limit`` (objects above 32,768 pixels)
+   * - DR-10
+     - A closed label reused on the next line would take the old record
+       through the bypass.
+     - minor
+     - ``INIT`` takes a zero operand and never the bypass.
+     - ``shapes``
+   * - DR-11
+     - A reset of the pass-through breaks its two-cycle latency.
+     - minor
+     - No reset on either stage.
+     - ``reset`` (``FIGURE passthru_latency``)
+   * - DR-12
+     - A configuration beat inside a run leaves a run that belongs to no
+       live object.
+     - minor
+     - Either ends the line as if ``tlast`` had come, with a flag.
+     - ``config``
+   * - DR-13
+     - The core and die aspect, the east margin and the coefficient macro's
+       supply band were off.
+     - minor
+     - Core and die recomputed, record block flush east, straps placed from
+       each macro's pins.
+     - floorplan check; sign-off macros and grid checks
+   * - DR-14
+     - The cell estimate left out about 4,000 placed cells.
+     - minor
+     - Rows added, ``LANES`` set from the placed count.
+     - first synthesis and placement counts in ``runs/``
+   * - DR-15
+     - A free ``scan_mode`` in the functional constraints puts ``rst_n`` on
+       every flop.
+     - minor
+     - Case analysis holds ``scan_en`` and ``scan_mode`` at 0 in ``func``.
+     - sign-off sdc and crossings checks
+   * - DR-16
+     - A fetch right after an update of its label skips its reads and loads
+       stale capture flops.
+     - serious
+     - The feature buffer loads through the bypass.
+     - ``shapes`` (one object followed by an empty line, one ending on the
+       last line)
+   * - DR-17
+     - Holding ``tready`` for every pixel in flight stops the input whenever
+       one run waits.
+     - serious
+     - Only entries that beats in flight can still push are counted.
+     - ``workload``, ``peak``
+   * - DR-18
+     - An idle ``tvalid`` cycle splits a run.
+     - serious
+     - Only valid beats advance the run state.
+     - random ``tvalid`` gaps in every run
+   * - DR-19
+     - With A = 60,000, B = 5,000 and a joining run of 1,000, the order of
+       ``ADD`` and ``FOLD`` changes the results.
+     - minor
+     - ``ADD`` first, then the folds in x order, and the limit rule covers
+       reaching exactly 65,535.
+     - ``limit``
+   * - DR-20
+     - Releasing a closed label at its fetch changes the result order under
+       back-pressure.
+     - serious
+     - Release is defined in the command stream.
+     - ``shapes``, ``backpressure``
+   * - DR-21
+     - A second one-line frame walks into labels freed by the frame end.
+     - serious
+     - A frame end frees every label and empties the previous-line list.
+     - ``config`` (two one-line frames, an empty frame)
+   * - DR-22
+     - At 3 lanes, grade by grade scoring takes 56 cycles against 53.3.
+     - minor
+     - Products spread over the lanes with grades mixing.
+     - ``FIGURE result_latency`` in every run with ``m_axis_tready`` high
+   * - DR-23
+     - With one free queue entry, a belt ``tlast`` pixel that ends a run
+       pushes a run and a line-end token but is counted as one.
+     - serious
+     - The ``tready`` credit counts every token and run a beat can push, also
+       while unclassified. An assertion holds the queue from overflow.
+     - ``workload``, ``overflow``, ``config``; queue assertion in every run
+   * - DR-24
+     - A limit close queued behind the feature buffer overtakes closes
+       already in the close queue, or hangs if it waits.
+     - serious
+     - A limit close suspends its command, every queued fetch is served,
+       then the old record is graded.
+     - ``limit`` (a fold past the limit while closes are queued)
+   * - DR-25
+     - Lowest-free-first allocation reuses labels whose fetch is pending
+       and stalls the input for about 800 cycles a line.
+     - serious
+     - Rotating allocation from the last label allocated.
+     - ``workload`` (``FIGURE sustained_throughput``)
+   * - DR-26
+     - A limit hit after a bypass finds the old record only in the
+       last-record register.
+     - serious
+     - The limit test settles before any write, and the feature buffer
+       takes the selected operand.
+     - ``limit``
+   * - DR-27
+     - An object that ends at exactly 65,535 pixels leaves an empty live
+       label that gives a second, empty result.
+     - minor
+     - Closing an empty record gives no result and no count, and an empty
+       record's x extent is 2047 to 0.
+     - ``limit``; model tests
+   * - DR-28
+     - A beat after a line that ended at the configured width starts a
+       one-pixel line and closes every object on the belt.
+     - serious
+     - Beats are discarded until ``tlast``, ``tuser[0]`` or a configuration
+       beat.
+     - ``config``; model tests

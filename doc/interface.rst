@@ -1,0 +1,157 @@
+=====================
+OCU interface
+=====================
+
+The OCU has one clock, one reset, two AXI4-Stream ports, a 137-bit
+pass-through bus and the scan ports. Every input is registered at the
+boundary and every output comes from a register, so no input reaches an
+output through logic alone. This page gives what is seen at each port and
+what happens where two requests meet on one resource inside the block.
+The functions behind them are in the specification.
+
+Ports
+=====
+
+=====================  ====  =====  =======  =========================================
+port                   dir   bits   edge     function
+=====================  ====  =====  =======  =========================================
+``clk``                in    1      north    clock, 120 MHz (25 MHz in scan shift)
+``rst_n``              in    1      north    reset, active low, asynchronous assert
+``s_axis_tdata``       in    208    west     pixel or configuration beat
+``s_axis_tuser``       in    2      west     bit 0 line start, bit 1 configuration
+``s_axis_tlast``       in    1      west     line end, or end of a configuration
+                                             packet
+``s_axis_tvalid``      in    1      west     beat valid
+``s_axis_tready``      out   1      west     beat taken in this cycle if valid
+``raw_in``             in    137    west     raw-spectrum bus from the camera
+                                             receiver
+``raw_out``            out   137    east     ``raw_in`` two cycles later
+``m_axis_tdata``       out   64     east     object result or frame summary
+``m_axis_tlast``       out   1      east     high on the frame summary
+``m_axis_tvalid``      out   1      east     result valid
+``m_axis_tready``      in    1      east     scheduler takes the result
+``scan_en``            in    1      north    scan shift enable
+``scan_mode``          in    1      north    test mode, bypasses the reset
+                                             synchronizer
+``scan_in``            in    8      north    scan chain inputs
+``scan_out``           out   8      north    scan chain outputs
+=====================  ====  =====  =======  =========================================
+
+Pixel beat
+----------
+
+=============  ==========================================================
+bits           field
+=============  ==========================================================
+12b+11 : 12b   band b, unsigned, b = 0 to 11
+144+8c+7 :     score of class c, unsigned, c = 0 to 7
+144+8c
+=============  ==========================================================
+
+``tuser[0]`` marks the first pixel of a line and ``tlast`` the last.
+``tuser[1]`` is low.
+
+Configuration beat
+------------------
+
+``tuser[1]`` is high. A packet is a run of configuration beats that ends
+at a beat with ``tlast``.
+
+=============  ==========================================================
+bits           field
+=============  ==========================================================
+3:0            opcode: 0 end of frame, 1 line width, 2 belt class,
+               3 coefficient word
+31:16          line width, 1 to 2048 (opcode 1)
+18:16          belt class (opcode 2)
+21:16          coefficient word address, 0 to 63 (opcode 3)
+127:64         coefficient word (opcode 3)
+=============  ==========================================================
+
+Result beats
+------------
+
+The object result and frame summary formats are in the specification,
+section "Results". ``m_axis_tlast`` is high on the summary only.
+
+What is seen at the ports
+=========================
+
+``s_axis_tready`` comes from a register. It is low while the block is in
+reset, for 256 cycles after the reset ends while the link table is
+cleared, while a frame-end flush runs, and whenever the run queue cannot
+take every token that the beats already taken may still push. It never
+depends on ``s_axis_tvalid`` in the same cycle. When the block is only
+waiting for pixels it stays high, so beats can arrive every cycle.
+
+``m_axis_tvalid`` comes from the two-entry result queue. Once it is high
+it stays high, with the data unchanged, until ``m_axis_tready`` takes the
+beat. Results leave in close order. While ``m_axis_tready`` is high, a
+result leaves at most 160 / ``LANES`` + 11 cycles after its scoring
+starts. With ``m_axis_tready`` low for long, the result queue fills, the
+scorer stops, the close queue fills and finally ``s_axis_tready`` falls.
+No result is lost or reordered.
+
+``raw_out`` equals ``raw_in`` of two cycles earlier in every cycle,
+during and after reset as well, because neither stage has a reset.
+
+``scan_out`` is low until the chains are stitched in the layout. With
+``scan_en`` high, every scan flop shifts from its chain input.
+
+Reset
+-----
+
+A reset of the OCU clears all control state: queues, labels, live
+objects, flags and counters. Results and summaries not yet taken are
+lost, and so is the frame in progress. The configured width and belt class
+return to 2048 and 0. The coefficients stay in their SRAM but are not
+guaranteed. After the reset the stream must start a new frame at a line
+start. The first beat that the block takes after reset is taken in the
+first cycle in which ``s_axis_tready`` is high.
+
+Shared resources
+================
+
+Where two requests meet on one address or resource, the outcome is fixed
+as follows.
+
+=========================  ===============================================
+resource                   outcome
+=========================  ===============================================
+record port (matcher       One command at a time. Matcher commands keep
+commands against scorer    their issue order. A fetch is served between
+fetches)                   two matcher commands when the scorer asks. The
+                           order of fetches against commands never
+                           changes a result, because a fetch reads a
+                           closed label that no later command touches
+                           before its ``INIT``, and an ``INIT`` of a label
+                           with a pending fetch waits for that fetch.
+one record, back-to-back   A command that targets the label of the command
+updates                    before it takes the updated record through the
+                           bypass, so it always sees the previous update.
+                           ``INIT`` never takes the bypass.
+limit close against        A limit close waits until every close already
+queued closes              queued has been fetched, so results stay in
+                           close order.
+link table reads and       Every link read sees every link write issued
+writes                     before it, also while the write is in flight.
+                           A fold's write is seen by the next run's
+                           resolution.
+coefficient writes         Coefficients are written only while a packet is
+against scoring            applied, which is after the frame's summary has
+                           entered the result queue, so no object is ever
+                           graded with a half-written coefficient set.
+run lists at line end      The lists swap at the line-end token, after the
+                           last run of the line has been written and
+                           before the first run of the next line is
+                           matched.
+label reuse                A closed label is free from its closing
+                           line-end token, a folded label from the second
+                           line-end token after its fold. A new label is the
+                           next free one above the last allocated, so a
+                           just-closed label is reused as late as possible.
+run queue, full            The input stops through ``s_axis_tready``. No
+                           token is ever lost.
+close queue, full          The matcher's ``CLOSE`` waits. No close is
+                           lost.
+=========================  ===============================================
