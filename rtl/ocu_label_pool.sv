@@ -1,0 +1,163 @@
+// Label states of the matcher, with rotating allocation and the ascending close search.
+// Every label is free, live or merged, and a merged label ages through two line ends
+// before it is free again. Requests from the matcher are registered and reach the state
+// vectors one cycle later. One search unit serves both allocation (first free label above
+// the last one allocated) and closing (lowest live label to close), and its result is
+// marked valid only once it reflects every request made so far.
+module ocu_label_pool
+  import ocu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Search mode
+  input  logic                  search_close,
+  input  logic                  close_all,
+
+  // Requests
+  input  logic                  allocate,
+  input  logic                  close,
+  input  logic                  fold,
+  input  logic                  mark_continued,
+  input  logic                  line_end,
+  input  logic                  frame_end,
+  input  logic [LABEL_BITS-1:0] label,
+
+  // Root test
+  input  logic [LABEL_BITS-1:0] lookup_label,
+  output logic                  lookup_live,
+
+  // Search result
+  output logic                  candidate_valid,
+  output logic                  candidate_found,
+  output logic [LABEL_BITS-1:0] candidate_label
+);
+
+  // A request reaches the search result four cycles after it is made
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
+  logic                  allocate_q;
+  logic                  close_q;
+  logic                  fold_q;
+  logic                  continued_q;
+  logic                  line_end_q;
+  logic                  frame_end_q;
+  logic [LABEL_BITS-1:0] label_q;
+  logic                  search_close_q;
+  logic                  close_all_q;
+
+  logic [LABELS-1:0] live;
+  logic [LABELS-1:0] merged_new;
+  logic [LABELS-1:0] merged_old;
+  logic [LABELS-1:0] continued;
+  logic [LABELS-1:0] selected;
+
+  logic [LABEL_BITS-1:0] allocate_pointer;
+  logic [1:0]            settle;
+  logic                  any_request;
+
+  logic [LABELS-1:0]     search_vector;
+  logic [LABEL_BITS-1:0] search_start;
+
+  // Request registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_q <= 1'b0;
+      close_q <= 1'b0;
+      fold_q <= 1'b0;
+      continued_q <= 1'b0;
+      line_end_q <= 1'b0;
+      frame_end_q <= 1'b0;
+      label_q <= '0;
+      search_close_q <= 1'b0;
+      close_all_q <= 1'b0;
+    end else begin
+      allocate_q <= allocate;
+      close_q <= close;
+      fold_q <= fold;
+      continued_q <= mark_continued;
+      line_end_q <= line_end;
+      frame_end_q <= frame_end;
+      label_q <= label;
+      search_close_q <= search_close;
+      close_all_q <= close_all;
+    end
+  end
+
+  // State vectors
+  assign selected = LABELS'(1) << label_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+      merged_new <= '0;
+      merged_old <= '0;
+      continued <= '0;
+      allocate_pointer <= '0;
+    end else if (frame_end_q) begin
+      live <= '0;
+      merged_new <= '0;
+      merged_old <= '0;
+      continued <= '0;
+      allocate_pointer <= '0;
+    end else if (line_end_q) begin
+      merged_new <= '0;
+      merged_old <= merged_new;
+      continued <= '0;
+    end else begin
+      live <= (live & ~(selected & {LABELS{close_q | fold_q}})) | (selected & {LABELS{allocate_q}});
+      merged_new <= merged_new | (selected & {LABELS{fold_q}});
+      continued <= continued | (selected & {LABELS{continued_q}});
+      if (allocate_q) begin
+        allocate_pointer <= label_q + 1'b1;
+      end
+    end
+  end
+
+  // Root test, with a fold still in the request register
+  assign lookup_live = live[lookup_label] & ~(fold_q & (label_q == lookup_label));
+
+  // Search
+  assign search_vector = search_close_q ? (live & (~continued | {LABELS{close_all_q}}))
+                                        : ~(live | merged_new | merged_old);
+  assign search_start = search_close_q ? '0 : allocate_pointer;
+
+  ocu_label_search u_search (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .vector (search_vector),
+    .start  (search_start),
+    .found  (candidate_found),
+    .label  (candidate_label)
+  );
+
+  // Result age
+  assign any_request = allocate | close | fold | mark_continued | line_end | frame_end
+                     | (search_close != search_close_q) | (close_all != close_all_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE_CYCLES;
+    end else if (any_request) begin
+      settle <= SETTLE_CYCLES;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 1'b1;
+    end
+  end
+
+  // A mode change is seen here a cycle before it reaches the settle count
+  assign candidate_valid = (settle == 2'd0) && (search_close == search_close_q) && (close_all == close_all_q);
+
+  // Invariants
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      folded_never_live: assert ((live & (merged_new | merged_old)) == '0);
+      allocate_only_free: assert (!allocate_q || !(live[label_q] | merged_new[label_q] | merged_old[label_q]));
+      fold_only_live: assert (!fold_q || live[label_q]);
+      close_only_live: assert (!close_q || live[label_q]);
+      continue_only_live: assert (!continued_q || live[label_q] || allocate_q);
+    end
+  end
+
+endmodule
