@@ -1,0 +1,111 @@
+# Stage settings of the OCU layout flow
+
+# Kit
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set kit_dir $pdk_root/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs {}
+set macro_libs_slow {}
+foreach master $macro_masters {
+    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    lappend macro_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set wire_rc_file $flow_home/platforms/ihp-sg13g2/setRC.tcl
+
+# Design
+set top ocu
+set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/ocu.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/ocu_func.sdc"}]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+# Outline
+set utilization 0.52
+set die_aspect 1.40
+# The floorplan rounds this up to whole sites (x) and rows (y), because the core corner snaps to
+# both: 20.16 um on the west and east, 22.68 um on the south and north.
+set core_margin 20.0
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Metal1 carries the rails and the cells' own pins, so routing starts on Metal2.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Macros
+set macro_halo 20.0
+# Row pieces narrower than this between macros are removed, since no TopMetal1 strap of each net need cross them
+set row_min_width 40.0
+set macro_edge_clearance 40.0
+set record_channel 150.0
+set record_gap 200.0
+set bottom_spacing 60.0
+# instance pattern, master, orientation
+set record_slots {
+    u_rec2 RM_IHPSG13_1P_512x64_c2_bm_bist R0
+    u_rec3 RM_IHPSG13_1P_512x64_c2_bm_bist R0
+    u_rec0 RM_IHPSG13_1P_512x64_c2_bm_bist MX
+    u_rec1 RM_IHPSG13_1P_512x64_c2_bm_bist MX
+}
+set bottom_west_slots {
+    u_runs0 RM_IHPSG13_1P_256x32_c2_bm_bist MX
+    u_runs1 RM_IHPSG13_1P_256x32_c2_bm_bist MX
+    u_links RM_IHPSG13_1P_256x16_c2_bm_bist MX
+}
+set bottom_east_slots {
+    u_coef RM_IHPSG13_1P_64x64_c2_bm_bist MX
+}
+
+# Pins
+set side_pin_layer Metal3
+set north_pin_layer Metal4
+set side_pin_pitch 1.68
+set north_pin_pitch 4.8
+set pin_group_gap 20.0
+set north_pin_start 40.0
+
+# Power grid
+set supply_net VDD
+set ground_net VSS
+set supply_pin_patterns {^VDD$ ^VDD!$ ^VDDARRAY!$}
+set ground_pin_patterns {^VSS$ ^VSS!$}
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_core_offset 4.0
+set rail_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+set macro_strap_width 4.0
+set macro_strap_step 24.0
+
+# Scan
+set scan_chains 8
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer sg13g2_buf_2
+set tie_cell_pattern sg13g2_tie*
+# Height of the bands in which a chain snakes east and west
+set scan_band_height 15.12
+
+# Placement
+set place_density 0.62
+set setup_slack_target -0.42

@@ -1,0 +1,2 @@
+# No global connection for the SRAMs' array supply
+set supply_pin_patterns {^VDD$ ^VDD!$}
