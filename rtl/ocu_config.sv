@@ -54,6 +54,7 @@ module ocu_config
   logic              in_packet;
   logic              waiting;
   logic [X_WIDE-1:0] line_width;
+  logic [X_WIDE-1:0] width_offset;
 
   // Head beat fields
   logic              head_config;
@@ -171,16 +172,20 @@ module ocu_config
     end
   end
 
+  // The width is kept as its difference from the reset width, so that every
+  // register resets to zero. The kit has no flop with a set alone.
+  assign line_width = width_offset ^ WIDTH_RESET;
+
   // Width and belt class. They keep the free-running clock because a register
   // behind a closed gate sees no clock edge while a power-up reset is held, and
   // simulation then never loads its reset value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_width <= WIDTH_RESET;
+      width_offset <= '0;
       belt_class <= '0;
     end else if (apply) begin
       if (head_opcode == OP_WIDTH && width_accepted) begin
-        line_width <= head_argument[X_WIDE-1:0];
+        width_offset <= head_argument[X_WIDE-1:0] ^ WIDTH_RESET;
       end
       if (head_opcode == OP_BELT) begin
         belt_class <= head_argument[CLASS_BITS-1:0];

@@ -53,7 +53,7 @@ module ocu_label_pool
   logic [LABELS-1:0] selected;
 
   logic [LABEL_BITS-1:0] allocate_pointer;
-  logic [1:0]            settle;
+  logic [1:0]            result_age;
   logic                  any_request;
 
   logic [LABELS-1:0]     search_vector;
@@ -135,18 +135,19 @@ module ocu_label_pool
   assign any_request = allocate | close | fold | mark_continued | line_end | frame_end
                      | (search_close != search_close_q) | (close_all != close_all_q);
 
+  // The age counts up from zero, so that its reset value needs no set flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= SETTLE_CYCLES;
+      result_age <= '0;
     end else if (any_request) begin
-      settle <= SETTLE_CYCLES;
-    end else if (settle != 2'd0) begin
-      settle <= settle - 1'b1;
+      result_age <= '0;
+    end else if (result_age != SETTLE_CYCLES) begin
+      result_age <= result_age + 1'b1;
     end
   end
 
-  // A mode change is seen here a cycle before it reaches the settle count
-  assign candidate_valid = (settle == 2'd0) && (search_close == search_close_q) && (close_all == close_all_q);
+  // A mode change is seen here a cycle before it reaches the age count
+  assign candidate_valid = (result_age == SETTLE_CYCLES) && (search_close == search_close_q) && (close_all == close_all_q);
 
   // Invariants
   always_ff @(posedge clk or negedge rst_n) begin
