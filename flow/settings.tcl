@@ -3,8 +3,13 @@
 # Kit
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set kit_dir $pdk_root/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/ihp-sg13g2
+
+# Sign-off reads the flow platform's technology and cell LEF, whose via rules differ from the
+# kit's copy, so the layout is made with the same views.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -15,11 +20,14 @@ set macro_masters {
 set macro_lefs {}
 set macro_libs_slow {}
 foreach master $macro_masters {
-    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    set lef $platform_dir/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $kit_dir/sg13g2_sram/lef/$master.lef
+    }
+    lappend macro_lefs $lef
     lappend macro_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set wire_rc_file $flow_home/platforms/ihp-sg13g2/setRC.tcl
+set wire_rc_file $platform_dir/setRC.tcl
 
 # Design
 set top ocu
