@@ -43,6 +43,9 @@ OP_COEF = 3
 
 # Output kinds, as written in the expected-output files
 KIND_EMPTY_LINE = 0
+# A run-free line this long leaves the matcher and the record port idle by its
+# end, so its first close times the scorer alone.
+QUIET_LINE_PIXELS = 256
 KIND_LIMIT = 1
 KIND_FRAME_END = 2
 KIND_SUMMARY = 3
@@ -432,7 +435,8 @@ class Ocu:
 
     def _line_end_token(self, index):
         self.tokens += 1
-        kind = KIND_EMPTY_LINE if self.line_runs == 0 else KIND_LINE_END
+        quiet = self.line_runs == 0 and self.x + 1 >= QUIET_LINE_PIXELS
+        kind = KIND_EMPTY_LINE if quiet else KIND_LINE_END
         for label in range(LABELS):
             if self.state[label] == LIVE and not self.continued[label]:
                 if self._close(label, kind, index):

@@ -87,7 +87,8 @@ def test_specification_example():
     beats = setup(8) + frame([".##..##.", ".######.", "........"]) + end_frame()
     outputs = m.run(beats)
     assert results(outputs) == [result(10, 1, 6, 1)]
-    assert outputs[1].kind == m.KIND_EMPTY_LINE
+    # An 8-pixel closing line is too short to time the scorer alone
+    assert outputs[1].kind == m.KIND_LINE_END
     assert outputs[1].beat == len(beats) - 2
     assert summaries(outputs)[-1] == {"objects": 1, "dropped": 0, "lines": 3, "flags": 0}
 
@@ -101,7 +102,15 @@ def test_u_and_object_inside():
     rows = ["#.....#", "#..#..#", "#.....#", "#######", "......."]
     outputs = m.run(setup(7) + frame(rows) + end_frame())
     assert results(outputs) == [result(1, 3, 3, 1), result(13, 0, 6, 3)]
-    assert [item.kind for item in outputs[1:3]] == [m.KIND_LINE_END, m.KIND_EMPTY_LINE]
+    assert [item.kind for item in outputs[1:3]] == [m.KIND_LINE_END, m.KIND_LINE_END]
+
+
+def test_quiet_line_close_kind():
+    width = m.QUIET_LINE_PIXELS
+    rows = ["##" + "." * (width - 2), "." * width, "." * width]
+    outputs = m.run(setup(width) + frame(rows) + end_frame())
+    assert results(outputs) == [result(2, 0, 1, 0)]
+    assert outputs[1].kind == m.KIND_EMPTY_LINE
 
 
 def test_dr4_stale_root():
