@@ -37,3 +37,21 @@ include flow/flow.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR)
+
+# Continuous integration: the model, the function checks of sign-off with mutants,
+# the flow through placement with its own checks, equivalence and the early sign-off
+.PHONY: ci test-model signoff-function signoff-early
+test-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
+
+signoff-function:
+	signoff run signoff/ocu.toml --only lock,design,bench,mutants
+
+signoff-early: $(FLOW_BUILD)/5_detail_place.odb
+	signoff run signoff/ocu.toml --early $(FLOW_BUILD)/5_detail_place.def
+
+ci: test-model signoff-function
+	$(MAKE) detail_place check_floorplan test_floorplan test_flow_traps
+	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v
+	$(MAKE) signoff-early
