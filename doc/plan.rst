@@ -315,6 +315,61 @@ Weight ``weight[g][f]`` is value ``20 g + f`` and ``bias[g]`` is value
 Scores need 49 bits signed. The pixel count multiplies the bias as an
 unsigned 16-bit number.
 
+Result latency
+--------------
+
+Scoring starts at the clock edge at which the coefficient memory takes the
+first read (bias word 0), and from there the scorer runs a fixed schedule.
+It reads the two bias words and the first two weight words, issues
+ceil(160 / ``LANES``) lane cycles, and then needs the multiplier stages,
+the lane sum, the running sum, the grade compare and the output register,
+so ``m_axis_tvalid`` is first seen high exactly ceil(160 / ``LANES``) + 10
+cycles after that edge. The requirement allows 160 / ``LANES`` + 11.
+
+==========  ===================  ==========  =====================
+``LANES``   first read to valid  bound       closing beat to valid
+==========  ===================  ==========  =====================
+4           50                   51          63
+3           64                   64.3        77
+2           90                   91          103
+==========  ===================  ==========  =====================
+
+The start of scoring cannot be seen at the ports, so we fix the depth from
+the closing beat of a line to the first coefficient read when the block is
+idle. Counting from the edge at which the closing beat is accepted:
+
+========================  ===========================================  ======
+part                      ends at the edge where                       cycles
+========================  ===========================================  ======
+front end                 the matcher starts on the line-end token     4
+matcher                   the sequencer accepts the first ``CLOSE``    6
+sequencer and scorer      the coefficient memory takes the first read  3
+total (``CLOSE_DEPTH``)                                                13
+========================  ===========================================  ======
+
+The label enters the close queue at the edge after the ``CLOSE`` is
+accepted, the scorer's fetch is accepted at the edge after that, and the
+coefficient stream starts at once, while the record is still on its way.
+The record is complete in the feature buffer 2 cycles after the fetch when
+it still sits in the last-record registers, and 4 cycles after the fetch
+when it is read from the macros. The lanes first take features 6 cycles
+after the fetch, so the depth is the same in both cases. An empty record
+(after an exact pixel limit) is recognized when its word 1 loads, and the
+scorer then drops it before the first issue.
+
+Several things can add to the depth, and none of them is part of scoring.
+A matcher that is still busy with the line's runs or with an earlier line
+end takes the token late. Closes already in the close queue are fetched and
+scored first, one object at a time. A fetch waits for the sequencer's
+current command to end, and the scorer takes the next fetch only after its
+result has entered the result queue. The testbench therefore times only the
+first close at the end of a run-free line of at least 256 pixels, whose
+previous result beat was taken before the closing beat was accepted, with
+``m_axis_tready`` high throughout. For those it takes the edge at which
+``m_axis_tvalid`` is first seen high, less the edge at which the closing
+beat was accepted, less ``CLOSE_DEPTH``, and checks the result against the
+bound.
+
 Results
 =======
 

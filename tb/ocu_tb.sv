@@ -7,7 +7,7 @@ module ocu_tb;
   import ocu_tb_pkg::*;
 
   // Cycles from the accepted closing beat to the start of scoring
-  localparam int CLOSE_DEPTH = 12;
+  localparam int CLOSE_DEPTH = 13;
 
   localparam int MAX_DELAY = 4;
   localparam int RESET_EDGES = 8;
