@@ -79,3 +79,6 @@ sim-poppy: $(RTL_FILES) $(BENCH_FILES) $(NETLIST)
 	rm -rf $(SIM_DIR)/poppy
 	mkdir -p $(SIM_DIR)/poppy
 	@$(BENCH_RUNS) | { $(call CHECK_RUNS,$(SIM) sim --threads $(THREADS) -nospecify --top $(BENCH_TOP) $(SIM_SOURCES),poppy); }
+
+# Four-state run of one bench top: $(call SIM_RUN,TOP) FILES...
+SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --top $(1)
