@@ -28,6 +28,7 @@ module ocu_axis_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (head_free) begin
@@ -36,6 +37,11 @@ module ocu_axis_out (
       end else if (push) begin
         spare_valid <= 1'b1;
       end
+      if (head_free && spare_valid) begin
+        m_axis_tlast <= spare_last;
+      end else if (head_free && push) begin
+        m_axis_tlast <= push_last;
+      end
     end
   end
 
@@ -43,10 +49,8 @@ module ocu_axis_out (
     if (head_free) begin
       if (spare_valid) begin
         m_axis_tdata <= spare_data;
-        m_axis_tlast <= spare_last;
       end else if (push) begin
         m_axis_tdata <= push_data;
-        m_axis_tlast <= push_last;
       end
     end
     if (push && !head_free) begin
