@@ -97,10 +97,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # The crossing check fails a chain that ends on a synchronizer's first stage.
-    if {[lsearch -exact $first_stages [[lindex $order end] getName]] >= 0} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # The chain ends on the nearest flop that has a working reset and is no synchronizer's
+    # first stage: scan_out then is known after reset, and the crossing check fails a chain
+    # that ends on a first stage.
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        set inst [lindex $order $last]
+        set reset_net [[$inst findITerm RESET_B] getNet]
+        if {[lsearch -exact $first_stages [$inst getName]] < 0 && $reset_net ne "NULL" && ![is_tied $reset_net]} {
+            break
+        }
     }
+    if {$last < 0} {
+        error "scan: chain $chain has no flop with a reset to end on"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     lappend chains $order
 }
 
