@@ -34,6 +34,7 @@ synth: $(SYNTH_DIR)/ocu.v
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR)

@@ -1,0 +1,106 @@
+# Worst slack of the object update loop and the run accumulators at each corner
+
+set check_name "loop slack"
+set result_tag LOOP_SLACK_RESULT
+source [file join [file dirname [info script]] load_timing.tcl]
+
+# Path groups: name, start patterns (empty for any start), end patterns.
+# A pattern with a slash names pins, else registers.
+set path_groups {
+    item7_loop
+    {u_back.u_record.g_slice*.u_slice.capture* u_back.u_record.g_slice*.u_slice.last_record*}
+    {u_back.u_record.u_rec*.u_macro/A_DIN* u_back.u_record.g_slice*.u_slice.last_record*}
+    run_acc
+    {}
+    {u_front.u_run_acc.* u_front.u_pixel.group_valid* u_front.u_pixel.group_start*}
+}
+if {[info exists ::env(LOOP_OVERRIDES)] && $::env(LOOP_OVERRIDES) ne ""} {
+    source $::env(LOOP_OVERRIDES)
+}
+
+# Registers by pattern, and pins where the pattern has a slash
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+proc match_objects {pattern} {
+    if {[string first / $pattern] >= 0} {
+        return [get_pins -quiet $pattern]
+    }
+    set found {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[dict exists $::registers [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+proc worst_slack {corner delay from to} {
+    set arguments [list -path_delay $delay -scenes $corner -group_path_count 1 -to $to]
+    if {[llength $from] > 0} {
+        lappend arguments -from $from
+    }
+    set worst ""
+    set where ""
+    foreach path_end [find_timing_paths {*}$arguments] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set where "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
+        }
+    }
+    return [list $worst $where]
+}
+
+set faults {}
+foreach {group start_patterns end_patterns} $path_groups {
+    set from {}
+    set to {}
+    foreach pattern $start_patterns {
+        set objects [match_objects $pattern]
+        if {[llength $objects] == 0} {
+            lappend faults "$group: start pattern $pattern matches nothing"
+        }
+        lappend from {*}$objects
+    }
+    foreach pattern $end_patterns {
+        set objects [match_objects $pattern]
+        if {[llength $objects] == 0} {
+            lappend faults "$group: end pattern $pattern matches nothing"
+        }
+        lappend to {*}$objects
+    }
+    if {[llength $to] == 0 || ([llength $start_patterns] > 0 && [llength $from] == 0)} {
+        lappend faults "$group: no path to time"
+        continue
+    }
+
+    foreach corner $corners {
+        lassign [worst_slack $corner max $from $to] setup setup_path
+        lassign [worst_slack $corner min $from $to] hold hold_path
+        if {$setup eq "" || $hold eq ""} {
+            lappend faults "$group: matches no timed path at $corner"
+            puts "LOOP_SLACK $group $corner none none"
+            continue
+        }
+        puts [format "LOOP_SLACK %s %s %.3f %.3f" $group $corner $setup $hold]
+        puts "  setup: $setup_path"
+        puts "  hold: $hold_path"
+        if {$setup < 0} {
+            lappend faults "$group: negative setup slack at $corner"
+        }
+        if {$hold < 0} {
+            lappend faults "$group: negative hold slack at $corner"
+        }
+    }
+}
+
+foreach fault $faults {
+    puts "loop slack: $fault"
+}
+if {[llength $faults] > 0} {
+    puts "LOOP_SLACK_RESULT FAIL"
+    exit 1
+}
+puts "LOOP_SLACK_RESULT PASS"

@@ -1,0 +1,137 @@
+# Project checks: scan shift, four-state reset, loop slack and clock tree figures
+
+SCRIPTS_BUILD = build/scripts
+CHECK_TIMEOUT ?= 600
+
+# The simulator command for one bench top comes from the tools' include.
+check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
+
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report test-scripts
+
+# Scan shift through every chain
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_OUT ?= $(SCRIPTS_BUILD)/scan
+
+scan-sim:
+	$(check_sim_run)
+	rm -rf $(SCAN_OUT)
+	$(PYTHON) scripts/scan_chains.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_OUT)
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,scan_shift_tb) $(SIM_MODELS) $(SCAN_NETLIST) scripts/scan_shift_tb.sv \
+	    +stimulus=$(SCAN_OUT)/stimulus.mem +response=$(SCAN_OUT)/response.txt +cycles=$$(cat $(SCAN_OUT)/cycles.txt) \
+	    > $(SCAN_OUT)/sim.log 2>&1 || { tail -5 $(SCAN_OUT)/sim.log; echo "SCAN_SIM FAIL: the simulation stopped"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py check --out $(SCAN_OUT)
+
+# Four-state reset of the RTL and of the netlist
+RESET_RTL ?= $(RTL_FILES)
+RESET_NETLIST ?= $(FLOW_BUILD)/final.v
+RESET_OUT ?= $(SCRIPTS_BUILD)/reset
+
+# A run passes when the simulator exits cleanly and the bench reports RESET_CHECK PASS.
+define reset_run
+	$(check_sim_run)
+	@mkdir -p $(RESET_OUT)
+	@test -n '$(2)' || { echo "RESET_CHECK FAIL: no $(1) sources"; exit 1; }
+	@for file in $(2); do test -f $$file || { echo "RESET_CHECK FAIL: $$file does not exist"; exit 1; }; done
+	@timeout $(CHECK_TIMEOUT) $(call SIM_RUN,reset_check_tb) $(addprefix -I,$(RTL_INC)) $(SIM_MODELS) $(2) \
+	    scripts/reset_check_tb.sv > $(RESET_OUT)/$(1).log 2>&1; status=$$?; \
+	grep -h 'RESET_CHECK' $(RESET_OUT)/$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET_CHECK PASS' $(RESET_OUT)/$(1).log; then \
+	    echo "reset check of the $(1) failed (exit $$status, $(RESET_OUT)/$(1).log)"; exit 1; \
+	fi
+endef
+
+reset-check:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-check-rtl || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-check-netlist || status=1; \
+	exit $$status
+
+reset-check-rtl:
+	$(call reset_run,rtl,$(RESET_RTL))
+
+reset-check-netlist:
+	$(call reset_run,netlist,$(RESET_NETLIST))
+
+# Timing checks on a layout database, run by the router's Tcl
+# A run passes when the router exits cleanly and the script reports PASS.
+define timing_run
+	$(if $(PNR),,$(error PNR is not set: the tools' make include defines it))
+	@mkdir -p $(dir $(3))
+	@TIMING_DB=$(4) TIMING_SDC=$(5) TIMING_SPEF=$(6) $(7) \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(1) > $(3) 2>&1; status=$$?; \
+	grep -E '^([A-Z_]+ |[a-z ]+: |  )' $(3); \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2) PASS' $(3); then \
+	    grep -q '^$(2) FAIL' $(3) || tail -3 $(3); \
+	    echo "$(1) failed (exit $$status, $(3))"; exit 1; \
+	fi
+endef
+
+LOOP_DB ?= $(FLOW_BUILD)/final.odb
+LOOP_SDC ?= $(SDC_FUNC)
+LOOP_SPEF ?= $(wildcard $(basename $(LOOP_DB)).spef)
+LOOP_OVERRIDES ?=
+LOOP_LOG ?= $(SCRIPTS_BUILD)/loop_slack.log
+
+loop-slack:
+	$(call timing_run,scripts/loop_slack.tcl,LOOP_SLACK_RESULT,$(LOOP_LOG),$(LOOP_DB),$(LOOP_SDC),$(LOOP_SPEF),LOOP_OVERRIDES=$(LOOP_OVERRIDES))
+
+CLOCK_DB ?= $(FLOW_BUILD)/final.odb
+CLOCK_SDC ?= $(SDC_FUNC)
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
+CLOCK_LOG ?= $(SCRIPTS_BUILD)/clock_report.log
+
+clock-report:
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF))
+
+# Each check must stop on a damaged copy of its input, on the message given. The same message
+# must be absent from the check of the undamaged input, or the case would prove nothing.
+SCRIPT_TESTS = $(SCRIPTS_BUILD)/tests
+script_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+base_run = $(script_make) $(2) > $(SCRIPT_TESTS)/base_$(1).log 2>&1;
+
+expect_failure = if grep -q '$(3)' $(SCRIPT_TESTS)/base_$(4).log; then \
+	    echo "$(1): the good input already fails on '$(3)'"; failed=$$((failed + 1)); \
+	elif $(script_make) $(2) > $(SCRIPT_TESTS)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad input"; failed=$$((failed + 1)); \
+	elif grep -q '$(3)' $(SCRIPT_TESTS)/$(1).log; then \
+	    echo "$(1): stopped on '$(3)'"; passed=$$((passed + 1)); \
+	else \
+	    echo "$(1): stopped, but not on '$(3)'"; tail -5 $(SCRIPT_TESTS)/$(1).log; failed=$$((failed + 1)); \
+	fi;
+
+test-scripts:
+	rm -rf $(SCRIPT_TESTS)
+	mkdir -p $(SCRIPT_TESTS)
+	$(PYTHON) tests/scripts/make_bad_input.py cut $(SCAN_NETLIST) --out $(SCRIPT_TESTS)/scan_cut.v
+	$(PYTHON) tests/scripts/make_bad_input.py swap $(SCAN_NETLIST) --out $(SCRIPT_TESTS)/scan_swap.v
+	$(PYTHON) tests/scripts/make_bad_input.py enable $(SCAN_NETLIST) --out $(SCRIPT_TESTS)/scan_enable.v
+	$(PYTHON) tests/scripts/make_bad_input.py unreset $(RESET_NETLIST) --out $(SCRIPT_TESTS)/unreset.v
+	$(PYTHON) tests/scripts/make_bad_input.py unreset-rtl $(RESET_RTL) --out $(SCRIPT_TESTS)/unreset_rtl
+	BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/clock_fanout.odb $(PNR) tests/scripts/clock_fanout.tcl \
+	    > $(SCRIPT_TESTS)/clock_fanout_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/clock_fanout_db.log; exit 1; }
+
+	@$(call base_run,scan,scan-sim SCAN_OUT=$(SCRIPT_TESTS)/scan_base) \
+	$(call base_run,reset_rtl,reset-check-rtl RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
+	$(call base_run,reset_netlist,reset-check-netlist RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
+	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
+	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
+	true
+
+	@passed=0; failed=0; \
+	$(call expect_failure,scan_missing,scan-sim SCAN_NETLIST=$(SCRIPT_TESTS)/missing.v SCAN_OUT=$(SCRIPT_TESTS)/scan_missing,does not exist,scan) \
+	$(call expect_failure,scan_cut,scan-sim SCAN_NETLIST=$(SCRIPT_TESTS)/scan_cut.v SCAN_OUT=$(SCRIPT_TESTS)/scan_cut,reaches nothing,scan) \
+	$(call expect_failure,scan_swap,scan-sim SCAN_NETLIST=$(SCRIPT_TESTS)/scan_swap.v SCAN_OUT=$(SCRIPT_TESTS)/scan_swap,ends at scan_out,scan) \
+	$(call expect_failure,scan_enable,scan-sim SCAN_NETLIST=$(SCRIPT_TESTS)/scan_enable.v SCAN_OUT=$(SCRIPT_TESTS)/scan_enable,does not give the pattern back,scan) \
+	$(call expect_failure,reset_rtl,reset-check-rtl RESET_RTL="$$(cat $(SCRIPT_TESTS)/unreset_rtl/files.txt)" RESET_OUT=$(SCRIPT_TESTS)/reset,RESET_CHECK m_axis_tvalid is unknown,reset_rtl) \
+	$(call expect_failure,reset_netlist,reset-check-netlist RESET_NETLIST=$(SCRIPT_TESTS)/unreset.v RESET_OUT=$(SCRIPT_TESTS)/reset,RESET_CHECK m_axis_tvalid is unknown,reset_netlist) \
+	$(call expect_failure,reset_missing,reset-check-netlist RESET_NETLIST=$(SCRIPT_TESTS)/missing.v RESET_OUT=$(SCRIPT_TESTS)/reset,does not exist,reset_netlist) \
+	$(call expect_failure,loop_period,loop-slack LOOP_SDC=tests/scripts/short_period.sdc LOOP_LOG=$(SCRIPT_TESTS)/loop_period/loop.log,negative setup slack,loop) \
+	$(call expect_failure,loop_group,loop-slack LOOP_OVERRIDES=tests/scripts/unmatched_group.tcl LOOP_LOG=$(SCRIPT_TESTS)/loop_group/loop.log,matches nothing,loop) \
+	$(call expect_failure,loop_spef,loop-slack LOOP_SPEF=tests/scripts/partial.spef LOOP_LOG=$(SCRIPT_TESTS)/loop_spef/loop.log,without parasitics,loop) \
+	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
+	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
+	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
+	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
+	echo "scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
