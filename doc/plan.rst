@@ -480,3 +480,133 @@ The clock gate wrapper ``ocu_clock_gate`` (``clk``, ``enable``,
 ``test_enable``, ``gated_clk``) holds one sg13g2_slgcp_1, with
 ``scan_en`` as its test enable. ``ocu_reset_sync`` holds the two-flop
 reset synchronizer, bypassed by ``scan_mode``.
+
+Record port schedule
+====================
+
+The record sequencer takes one command at a time. The 512x64 read data
+arrives 6.4 to 6.6 ns after the clock at the slow corner, so it is
+captured in flops at the macro pins with no logic before them, and the
+update works from the captured data one cycle later. The limit test is
+registered from word 0's pixel count before any write or last-record
+update. Counted from the command's acceptance to the next command's, the
+port is busy as follows.
+
+======================================  ======
+command                                 cycles
+======================================  ======
+``INIT``                                3
+``ADD`` with reads                      7
+``ADD`` through the bypass              4
+``FOLD``, source read, target bypassed  8
+``FOLD``, target read, source bypassed  9
+``FOLD``, both read                     11
+``CLOSE``, ``FRAME_END``                1
+``FETCH`` with reads                    4
+``FETCH`` through the bypass            2
+======================================  ======
+
+On the sustained belt workload (128 runs, 16 folds, 37 new labels and 21
+closes a line) the port is busy about 1,250 of the 2,156 cycles that a
+line may take at 0.95 pixel per cycle. A limit close waits until every
+close already queued has been fetched and the scorer is free, loads the
+old record into the feature buffer, and then writes both words.
+
+Clocking and test
+=================
+
+There is one clock, ``clk``, at 120 MHz in operation and 25 MHz in scan
+shift. ``rst_n`` is asynchronous and is released through the two-flop
+synchronizer ``ocu_reset_sync``. With ``scan_mode`` high a library mux in
+that wrapper hands the reset pin straight to every flop, so the tester
+controls it.
+
+Clock gates (``ocu_clock_gate``, one sg13g2_slgcp_1 each) sit on the run
+queue entries, the feature buffer, the coefficient staging registers and
+the bias words. Their test enable is ``scan_en``. The width and belt class
+registers keep the free-running clock.
+
+Every flop is replaced by its scan twin after the floorplan and stitched
+by location after global placement into eight chains of equal length
+(within one flop), ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in
+the chains. Each chain ends on a flop that has a reset, so ``scan_out`` is
+known after reset, and never on a synchronizer's first stage. At-speed
+test is launch-off-capture (VLSI Test Background, section 1.5.2), so
+``scan_en`` changes only in the slow shift cycles. The ``func`` constraints
+therefore hold ``scan_en`` and ``scan_mode`` at 0, and the ``shift``
+constraints hold ``scan_mode`` at 1 and time ``scan_en`` at 40 ns.
+
+Timing budgets
+==============
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, early and late.
+
+==============================  ============================================
+path                            budget
+==============================  ============================================
+clock                           8.333 ns, 0.25 ns setup and 0.05 ns hold
+                                uncertainty
+512x64 read data to capture     8.083 - 6.56 x 1.05, about 1.2 ns for wire,
+flop                            setup and skew
+other SRAM reads                about 5.2 ns access, 2.5 ns left
+object update loop              under 6.5 ns placed, from the captured data
+                                or last-record register to the DIN pins
+pixel inputs to first register  8.083 - 3.3 = 4.8 ns
+``raw_in`` to first stage       8.083 - 4.6 = 3.5 ns, so the first stage
+                                sits within 200 um of its pins
+second stage to ``raw_out``     8.083 - 3.8 = 4.3 ns with clock to output
+results out                     8.083 - 4.2 = 3.9 ns from the output
+                                register
+scan ports                      25% of the period each way
+==============================  ============================================
+
+Port budgets count from the mean clock arrival at the registers. The
+target at global placement, with scan flops, clock gates, variation and
+uncertainty in, is a worst setup slack of -0.42 ns or better. The final
+target is no negative slack in either mode at either corner.
+
+Size and floorplan
+==================
+
+The first synthesis gave 49,818 logic cells with 9,261 flops at
+``LANES`` = 4, and the placed design holds about 57,000 instances,
+tie cells, port buffers and repair included. The plan's estimate of about
+31,000 cells counted the logic around the flops too low (the label
+pool's 256 labels of state and search, the four 400-bit run queue
+entries, and the scorer's feature buffer and close queue). ``LANES`` = 2
+and 3 save about 7,000 and 3,600 cells but miss the sustained throughput
+target (0.918 and 0.941), so ``LANES`` is 4. The record of the first
+synthesis in ``runs/`` gives the counts per unit.
+
+The outline follows from 52% starting utilization. The standard-cell area
+of the scan-inserted netlist (about 0.96 mm2, every flop at the scan
+flop's area) and the eight macros (0.778 mm2) need a core of about
+3.34 mm2. At a die 1.4 times as wide as tall, with about 20 um from die
+to core, that gives a core of about 2177 x 1538 um and a die of about
+2217 x 1584 um. The flow computes the figures from the netlist each time.
+
+The four record macros form a block in the north-east corner, flush with
+the top and east core edges. ``u_rec2`` and ``u_rec3`` sit at the top in
+R0 with their pins facing down, ``u_rec0`` and ``u_rec1`` below them in MX
+with their pins facing up. The two rows face a 150 um channel that holds
+the four record slices, each under its own macro's pins, and a 200 um gap
+between the two columns (about 830 Metal2 and Metal4 tracks) carries the
+channel's traffic to the logic below. The run lists and the link table
+sit in MX at the south-west corner under the matcher, and the coefficient
+memory in MX at the south-east under the scorer. Every macro is R0 or MX,
+so its Metal4 supply pins cross the Metal5 straps, has a halo of 20 um, and
+lies flush with a core edge or at least 40 um from it.
+
+Pixel and ``raw_in`` pins are on the west edge, ``raw_out`` and the result
+pins on the east edge, and the clock, reset and scan pins in the
+north-west corner, which holds no macro. The pass-through pins sit at the
+middle of the west and east edges.
+
+The grid has Metal1 rails, a Metal5 ring, and TopMetal1 straps, which are
+the block's supply pins where the chip's TopMetal2 lands. Each macro has
+its own Metal5 straps over its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), found from its LEF. Metal5 straps over the rows
+were left out, because Metal5 runs parallel to the rails and such straps
+blocked the rails' via stacks. Signals and the clock route on Metal2 to
+Metal5.
