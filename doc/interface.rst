@@ -78,8 +78,8 @@ What is seen at the ports
 =========================
 
 ``s_axis_tready`` comes from a register. It is low while the block is in
-reset, for 256 cycles after the reset ends while the link table is
-cleared, while a frame-end flush runs, and whenever the run queue cannot
+reset, after the reset until the link table is cleared (see Reset), while
+a frame-end flush runs, and whenever the run queue cannot
 take every token that the beats already taken may still push. It never
 depends on ``s_axis_tvalid`` in the same cycle. When the block is only
 waiting for pixels it stays high, so beats can arrive every cycle.
@@ -108,6 +108,13 @@ return to 2048 and 0. The coefficients stay in their SRAM but are not
 guaranteed. After the reset the stream must start a new frame at a line
 start. The first beat that the block takes after reset is taken in the
 first cycle in which ``s_axis_tready`` is high.
+
+``s_axis_tready`` first rises a fixed time after ``rst_n`` is released,
+whatever the traffic before the reset. Counting the first rising edge of
+``clk`` after ``rst_n`` rises as edge 1, ``s_axis_tready`` goes high at
+edge 259, and a beat offered from the release on is taken at edge 260.
+The 259 edges are 2 for the reset synchronizer, 256 for clearing the link
+table one entry a cycle, and 1 for the ``s_axis_tready`` register.
 
 Shared resources
 ================

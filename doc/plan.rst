@@ -367,8 +367,9 @@ first close at the end of a run-free line of at least 256 pixels, whose
 previous result beat was taken before the closing beat was accepted, with
 ``m_axis_tready`` high throughout. For those it takes the edge at which
 ``m_axis_tvalid`` is first seen high, less the edge at which the closing
-beat was accepted, less ``CLOSE_DEPTH``, and checks the result against the
-bound.
+beat was accepted, less ``CLOSE_DEPTH``. Because both parts are fixed,
+the result must equal ceil(160 / ``LANES``) + 10 exactly, so a cycle more
+or less fails even while the bound still holds.
 
 Results
 =======

@@ -54,6 +54,40 @@ def coef_bias(rng):
     return m.coef_words(weights, biases)
 
 
+def coef_checksum(levels):
+    """Every score is zero for an exact record whose pixels all carry band values ``levels``.
+
+    Grade 1 sums the band sums less the pixel count times the level sum, grade 3 sums the
+    class counts less the pixel count, and grades 2 and 4 are their negations. A band sum
+    too high then gives grade 1 and one too low grade 2, a class count too high grade 3
+    and one too low grade 4, while an exact record gives grade 0.
+    """
+    assert sum(levels) <= 32767
+    weights = [[0] * m.FEATURES for _ in range(m.GRADES)]
+    biases = [0] * m.GRADES
+    for band in range(m.BANDS):
+        weights[1][band] = 1
+        weights[2][band] = -1
+    for index in range(m.CLASSES):
+        weights[3][m.BANDS + index] = 1
+        weights[4][m.BANDS + index] = -1
+    biases[1] = -sum(levels)
+    biases[2] = sum(levels)
+    biases[3] = -1
+    biases[4] = 1
+    return m.coef_words(weights, biases)
+
+
+def checksum_levels(rng):
+    """Band levels for a checksum frame, often near full scale, with a sum that fits a bias."""
+    levels = [rng.choice([rng.randint(0, 4095), rng.randint(3800, 4095), rng.randint(0, 300)])
+              for _ in range(m.BANDS)]
+    while sum(levels) > 32767:
+        band = rng.randrange(m.BANDS)
+        levels[band] //= 2
+    return levels
+
+
 COEF_SETS = {
     "full_range": coef_full_range,
     "by_class": coef_by_class,
@@ -70,6 +104,7 @@ class Case:
         self.rng = random.Random(seed)
         self.records = []
         self.belt = 0
+        self.levels = None
         self.spectra = [[self.rng.randint(200, 3900) for _ in range(m.BANDS)] for _ in range(m.CLASSES)]
 
     def beat(self, tuser, tlast, data, repeat=1):
@@ -91,13 +126,31 @@ class Case:
         for index, data in enumerate(datas):
             self.beat(2, int(index == len(datas) - 1), data)
 
-    def setup(self, coef_set, width, belt, seed=None):
+    def setup(self, coef_set, width=None, belt=None, seed=None):
+        """The first packet. Without a width or a belt class the reset values stay."""
         rng = random.Random(seed) if seed is not None else self.rng
         words = COEF_SETS[coef_set](rng)
         datas = [m.config_data(m.OP_COEF, address, word) for address, word in enumerate(words)]
-        datas += [m.config_data(m.OP_WIDTH, width), m.config_data(m.OP_BELT, belt)]
+        if width is not None:
+            datas.append(m.config_data(m.OP_WIDTH, width))
+        if belt is not None:
+            datas.append(m.config_data(m.OP_BELT, belt))
+            self.belt = belt
         self.packet(datas)
-        self.belt = belt
+        self.levels = None
+
+    def checksum_start(self, width=None, belt=None, levels=None):
+        """A packet that loads the checksum set for new band levels, so that every later
+        foreground pixel carries those levels."""
+        self.levels = checksum_levels(self.rng) if levels is None else list(levels)
+        words = coef_checksum(self.levels)
+        datas = [m.config_data(m.OP_COEF, address, word) for address, word in enumerate(words)]
+        if width is not None:
+            datas.append(m.config_data(m.OP_WIDTH, width))
+        if belt is not None:
+            datas.append(m.config_data(m.OP_BELT, belt))
+            self.belt = belt
+        self.packet(datas)
 
     def frame_start(self, width=None, belt=None):
         datas = []
@@ -125,7 +178,9 @@ class Case:
                 scores.append(rng.randint(0, high - 1))
             else:
                 scores.append(rng.randint(0, high))
-        if level is None:
+        if level is None and self.levels is not None and top != self.belt:
+            bands = list(self.levels)
+        elif level is None:
             bands = [min(4095, max(0, base + rng.randint(-250, 250))) for base in self.spectra[top]]
         else:
             bands = [level] * m.BANDS
@@ -343,6 +398,32 @@ def case_shapes():
     case.flat_line(2048, [(4, 4)] + [(8 * index, 8 * index) for index in range(1, 256)], case.fg(4), edge_bg)
     case.flat_line(2048, [], dot, edge_bg)
 
+    # Stale link data: a walk of a label folded earlier in the line, after an INIT and after
+    # another fold have written the link table, with the checksum set
+    case.checksum_start(width=32)
+    left = ["................", ".##..#####......", ".##..#...#......", ".####..#.##.....", "................"]
+    right = [".##.##########..", ".##.#........#..", ".##.#.##.##..#..", ".####.######.##.", "................"]
+    case.mask_frame([a + b for a, b in zip(left, right)])
+
+    # A walk of two steps and its compression: B folds into A, A into D, then a run meets B
+    case.checksum_start(width=16)
+    case.mask_frame(["...##########...", "...##......##...", "...##..##..##...", "##.##.########..",
+                     "###..##.........", "................"])
+
+    # A walk that ends while a FOLD still waits for the sequencer: one run meets X, Y and a
+    # stale entry of Z, which was folded into W after it was written
+    case.checksum_start(width=24)
+    case.mask_frame(["........#########.......", "........#.......#.......", "##..##..#..##...#.......",
+                     "##..##..#..######.......", "#########...............", "........................"])
+
+    # Merge shapes again under the checksum set, in one frame
+    case.checksum_start(width=11)
+    case.mask_frame(["##.##.##.##", ".##.######.", "...........", "#...#.#.#.#", "#...#.#.#.#",
+                     "#####.#####", "..........."])
+    case.checksum_start(width=7)
+    case.mask_frame(["#.....#", "#..#..#", "#.....#", "#######", ".......", "..####.", "#.##.#.",
+                     "###.#..", ".###.##", "......."])
+
     # DR-21: two one-line frames back to back, then an empty frame
     case.frame_start(width=6)
     case.mask_frame(["##..##"])
@@ -373,20 +454,22 @@ def case_limit():
     case.flat_line(256, [(0, 254)], full, belt)
     case.flat_line(256, [], full, belt)
 
-    # Frame B: 65,280 pixels, then a 256-pixel run passes the limit
+    # Frame B: 65,520 pixels, then a 240-pixel run passes the limit. A narrow object to the
+    # right is written between the body's updates, so the body is never the last record.
     case.frame_start()
     body = case.pixel(5, level=3000)
-    for _ in range(255):
-        case.flat_line(256, [(0, 255)], body, belt)
+    for _ in range(273):
+        case.flat_line(256, [(0, 239), (250, 255)], body, belt)
     for start in (0, 10, 20):
-        case.flat_line(256, [(start, 255 - start)], body, belt)
+        case.flat_line(256, [(start, 239 - start), (250, 255)], body, belt)
     case.flat_line(256, [], body, belt)
 
-    # Frame C: DR-19 with A = 60,000 and B = 5,000, after a line end that queues seven closes
+    # Frame C: DR-19 with A = 60,000 and B = 5,000, after a line end that queues seven closes,
+    # under the checksum set
     width = 1024
-    case.frame_start(width=width)
-    a_pixel = case.pixel(1, level=2000)
-    b_pixel = case.pixel(6, level=1000)
+    case.checksum_start(width=width)
+    a_pixel = case.pixel(1)
+    b_pixel = case.pixel(6)
     a_narrow = 500 * 11
     a_full_lines, a_rest = divmod(60000 - a_narrow, width)
     rows = []
@@ -399,7 +482,7 @@ def case_limit():
         if line == 8:
             row += [(1004 + 3 * index, 1004 + 3 * index, case.pixel(4)) for index in range(7)]
         rows.append(row)
-    rows.append([(1, 1000, case.pixel(2, level=500))])
+    rows.append([(1, 1000, case.pixel(2))])
     rows.append([])
     for row in rows:
         segments = []
@@ -537,9 +620,11 @@ def case_backpressure():
     width = 64
     case.setup("by_class", width, 0, seed=17)
     rng = case.rng
-    for _ in range(48):
+    for line in range(48):
         row = "".join("#" if rng.random() < 0.3 else "." for _ in range(width))
         case.mask_line(row)
+        if line % 4 == 3:
+            case.frame_start()
     case.mask_line("." * width)
     case.end()
     return case
@@ -547,7 +632,17 @@ def case_backpressure():
 
 def case_reset():
     case = Case("reset", 108)
-    case.setup("by_class", 32, 0, seed=18)
+
+    # The first frame runs on the reset width and belt class
+    case.setup("by_class", seed=18)
+    for runs in ([(60, 140, 4), (700, 702, 1), (1500, 1620, 6)],
+                 [(100, 180, 4), (690, 700, 2), (1400, 1510, 4), (2040, 2047, 7)],
+                 [(120, 130, 5), (1450, 1460, 3), (2000, 2047, 4)],
+                 []):
+        case.run_line(2048, runs, group=(16, 96), gap_group=(16, 96))
+
+    # Then another width, and a belt class that the first frame has in its objects
+    case.frame_start(width=32, belt=4)
     rows = ["..###......##.........#####.....",
             "..####....###..........###......",
             "....##.....#.....##.............",
@@ -577,13 +672,24 @@ def _blob_mask(rng, width, height, blobs, noise):
     return mask
 
 
-def _random_frames(case, frames, errors):
+def _random_frames(case, frames, errors, checksum_frames=0):
+    """Random blob frames. The last checksum_frames of them load the checksum set, with
+    more and larger blobs, so that any wrong sum or count changes a grade."""
     rng = case.rng
-    for frame in range(frames):
-        width = rng.choice([1, 2, 3, rng.randint(4, 40), rng.randint(40, 300)])
+    for frame in range(frames + checksum_frames):
+        checksum = frame >= frames
+        if checksum:
+            width = rng.choice([rng.randint(8, 48), rng.randint(48, 160)])
+        else:
+            width = rng.choice([1, 2, 3, rng.randint(4, 40), rng.randint(40, 300)])
         belt = rng.randint(0, 7)
         datas = []
-        if frame % 3 == 0:
+        if checksum:
+            case.levels = checksum_levels(rng)
+            words = coef_checksum(case.levels)
+            datas += [m.config_data(m.OP_COEF, address, word) for address, word in enumerate(words)]
+        elif frame % 3 == 0:
+            case.levels = None
             words = COEF_SETS[rng.choice(sorted(COEF_SETS))](rng)
             datas += [m.config_data(m.OP_COEF, address, word) for address, word in enumerate(words)]
         datas += [m.config_data(m.OP_WIDTH, width), m.config_data(m.OP_BELT, belt)]
@@ -591,8 +697,12 @@ def _random_frames(case, frames, errors):
             datas.insert(0, m.config_data(rng.choice([m.OP_WIDTH, 9]), rng.choice([0, 2049, 4000])))
         case.packet(datas)
         case.belt = belt
-        height = rng.randint(1, 30)
-        mask = _blob_mask(rng, width, height, rng.randint(1, 8), rng.choice([0.0, 0.02, 0.1]))
+        if checksum:
+            height = rng.randint(8, 28)
+            mask = _blob_mask(rng, width, height, rng.randint(4, 14), rng.choice([0.0, 0.03, 0.08]))
+        else:
+            height = rng.randint(1, 30)
+            mask = _blob_mask(rng, width, height, rng.randint(1, 8), rng.choice([0.0, 0.02, 0.1]))
         for y in range(height):
             classes = []
             for x in range(width):
@@ -625,14 +735,14 @@ def _random_frames(case, frames, errors):
 def case_random1():
     case = Case("random1", 201)
     case.setup("by_class", 64, 0, seed=21)
-    _random_frames(case, 12, errors=False)
+    _random_frames(case, 12, errors=False, checksum_frames=8)
     return case
 
 
 def case_random2():
     case = Case("random2", 202)
     case.setup("full_range", 64, 0, seed=22)
-    _random_frames(case, 12, errors=True)
+    _random_frames(case, 12, errors=True, checksum_frames=8)
     return case
 
 

@@ -9,6 +9,13 @@ module ocu_tb;
   // Cycles from the accepted closing beat to the start of scoring
   localparam int CLOSE_DEPTH = 13;
 
+  // Fixed schedule from the first coefficient read to m_axis_tvalid
+  localparam int SCORE_CYCLES = (160 + LANES - 1) / LANES + 10;
+
+  // Edge that takes the first beat after the release of rst_n: synchronizer,
+  // link table clear, s_axis_tready register, then the transfer edge
+  localparam int READY_DELAY = 2 + LABELS + 1 + 1;
+
   localparam int MAX_DELAY = 4;
   localparam int RESET_EDGES = 8;
   localparam int PROGRESS_LIMIT = 20000;
@@ -73,6 +80,7 @@ module ocu_tb;
   in_record_t records[$];
   out_beat_t expected[$];
   int unsigned total_beats;
+  int packet_ends[$];
   int accept_edge[];
 
   // Pass control
@@ -173,6 +181,7 @@ module ocu_tb;
       return 0;
     end
     records.delete();
+    packet_ends.delete();
     total_beats = 0;
     line_number = 0;
     while ($fgets(line, fd) != 0) begin
@@ -194,6 +203,8 @@ module ocu_tb;
       void'($sscanf(words[3], "%h", record.data));
       records.push_back(record);
       total_beats += record.count;
+      if (record.tuser[1] && record.tlast)
+        packet_ends.push_back(int'(total_beats) - 1);
     end
     $fclose(fd);
     if (total_beats == 0) begin
@@ -333,6 +344,9 @@ module ocu_tb;
     if (stall_mode != STALL_NONE || last_out_edge >= close_edge)
       return;
     latency = rise_edge - close_edge - CLOSE_DEPTH;
+    if (latency != SCORE_CYCLES)
+      fail($sformatf("result beat %0d valid %0d cycles after its closing beat %0d, not %0d",
+                     expected_index, rise_edge - close_edge, want.beat, CLOSE_DEPTH + SCORE_CYCLES));
     if (latency_count == 0 || latency > worst_latency)
       worst_latency = latency;
     latency_count++;
@@ -507,8 +521,12 @@ module ocu_tb;
         fail("s_axis_tready unknown after reset");
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid unknown after reset");
-      if (ready_delay < 0 && s_axis_tready)
+      if (ready_delay < 0 && s_axis_tready) begin
         ready_delay = edge_count - release_edge;
+        if (ready_delay != READY_DELAY)
+          fail($sformatf("first beat can be taken at edge %0d after the release of rst_n, not %0d",
+                         ready_delay, READY_DELAY));
+      end
       if (pass_active) begin
         take_input();
         take_output();
@@ -560,13 +578,22 @@ module ocu_tb;
     note($sformatf("case %s: %0d input beats, %0d result beats checked", name, total_beats, expected.size()));
   endtask
 
-  // Reset a few beats after the closing beat of a middle result, so that
-  // beats are in flight and that result is still pending
+  // Reset a few beats after the closing beat of a result, so that beats are
+  // in flight and that result is still pending. The result is the first one
+  // after the last packet before the closing one, so that the width and belt
+  // class that packet set are in force at the reset.
   function automatic int reset_point();
-    for (int k = expected.size() / 2; k > 0; k--)
-      if (expected[k].kind != KIND_SUMMARY && expected[k].beat + 8 < total_beats)
+    int inner_end;
+    inner_end = -1;
+    foreach (packet_ends[i])
+      if (packet_ends[i] < int'(total_beats) - 1 && packet_ends[i] > inner_end)
+        inner_end = packet_ends[i];
+    for (int k = 1; k < expected.size(); k++)
+      if (expected[k].kind != KIND_SUMMARY && int'(expected[k].beat) > inner_end
+          && expected[k].beat + 8 < total_beats)
         return expected[k].beat + 4;
-    return total_beats / 2;
+    fail("no result after the last inner packet to reset at");
+    return total_beats;
   endfunction
 
   task automatic run_case(string name, bit at_start);

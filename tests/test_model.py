@@ -444,6 +444,78 @@ def test_grade_ties_go_to_lower_grade():
     assert results(outputs)[0]["grade"] == 4
 
 
+@pytest.mark.parametrize("levels", [[4095] * 8 + [0] * 4, [2730] * 12, [7, 300, 4095, 0, 1, 2, 3, 4, 5, 6, 7, 8]])
+def test_checksum_set_turns_any_sum_or_count_error_into_a_grade(levels):
+    words = gen_cases.coef_checksum(levels)
+    pixels = 50000
+    counts = [0, 20000, 0, 0, 0, 30000, 0, 0]
+
+    def grade(sum_error=(0, 0), count_error=(0, 0)):
+        sums = [pixels * level for level in levels]
+        sums[sum_error[0]] += sum_error[1]
+        changed = list(counts)
+        changed[count_error[0]] += count_error[1]
+        return m.best_grade(m.grade_scores(words, m.Record(pixels=pixels, sums=sums, counts=changed)))
+
+    assert grade() == 0
+    for band in (0, 3, 11):
+        assert grade(sum_error=(band, 256)) == 1
+        assert grade(sum_error=(band, -1)) == 2
+    for index in (0, 5, 7):
+        assert grade(count_error=(index, 1)) == 3
+    for index in (1, 5):
+        assert grade(count_error=(index, -1)) == 4
+
+
+def _is_checksum_set(words):
+    values = []
+    for word in words[:m.COEF_WORDS]:
+        if word is None:
+            return False
+        for slot in range(4):
+            value = (word >> (16 * slot)) & 0xFFFF
+            values.append(value - 0x10000 if value & 0x8000 else value)
+
+    def row(grade):
+        return values[m.FEATURES * grade:m.FEATURES * (grade + 1)]
+
+    return (row(1) == [1] * m.BANDS + [0] * m.CLASSES and row(2) == [-1] * m.BANDS + [0] * m.CLASSES
+            and row(3) == [0] * m.BANDS + [1] * m.CLASSES and row(4) == [0] * m.BANDS + [-1] * m.CLASSES)
+
+
+def test_checksum_frames_give_grade_zero():
+    """Every result graded under the checksum set is exact in the model, so its grade is 0."""
+    graded = 0
+    for case_function in gen_cases.CASES:
+        case = case_function()
+        model = m.Ocu()
+        seen = 0
+        for tuser, tlast, data in case.expanded():
+            model.step(tuser, tlast, data)
+            for item in model.outputs[seen:]:
+                if not item.last and _is_checksum_set(model.coef):
+                    assert m.unpack_result(item.data)["grade"] == 0, (case.name, item)
+                    graded += 1
+            seen = len(model.outputs)
+    assert graded >= 300
+
+
+def test_reset_case_starts_on_the_reset_width_and_belt():
+    case = gen_cases.case_reset()
+    packets = []
+    for tuser, tlast, data in case.expanded():
+        if tuser & 2:
+            if not packets or packets[-1][1]:
+                packets.append([[], False])
+            packets[-1][0].append(data)
+            packets[-1][1] = bool(tlast)
+    first_opcodes = {data & 0xF for data in packets[0][0]}
+    assert first_opcodes == {m.OP_COEF}
+    inner = {(data & 0xF, (data >> 16) & 0xFFFF) for data in packets[-2][0]}
+    assert any(opcode == m.OP_WIDTH and value != m.WIDTH_MAX for opcode, value in inner)
+    assert any(opcode == m.OP_BELT and value != 0 for opcode, value in inner)
+
+
 def test_result_and_summary_bits():
     word = m.result_word(5, 1, m.Record(pixels=0xABCD, x_min=0x123, x_max=0x7FF), 0x1FFFF)
     assert word == 5 | (1 << 3) | (0xABCD << 4) | (0x123 << 20) | (0x7FF << 31) | (0xFFFF << 42)
