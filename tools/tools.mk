@@ -3,6 +3,7 @@
 THREADS ?= 4
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 SIM = poppy
 EQUIV = eqcheck
 
