@@ -1,5 +1,18 @@
 # Procedures that several stages use
 
+# Options of a particular tool for a command, from the tools' hook file when one is named
+set ::tool_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+proc tool_options {command} {
+    if {[dict exists $::tool_options $command]} {
+        return [dict get $::tool_options $command]
+    }
+    return {}
+}
+
 proc load_libraries {} {
     read_lef $::tech_lef
     read_lef $::cell_lef

@@ -1,4 +1,4 @@
-# Layout stages through detailed placement, the floorplan check and the layout picture
+# Layout stages, the floorplan check, the GDS and the layout picture
 
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/ocu.v
@@ -17,7 +17,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	@rm -f $@ $(basename $@).def $(basename $@).v
 	$(FLOW_ENV) $(PNR) $< > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
-	@grep -h '^outline:\|^scan:\|^worst setup' $(basename $@).log || true
+	@grep -h '^outline:\|^scan:\|^worst setup\|^timing at\|^route:\|^clock:' $(basename $@).log || true
 endef
 
 $(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
@@ -35,12 +35,54 @@ $(FLOW_BUILD)/4_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUIL
 $(FLOW_BUILD)/5_detail_place.odb: flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_scan_stitch.odb
 	$(run_stage)
 
-.PHONY: floorplan scan_swap global_place scan_stitch detail_place
+FLOW_SCENES = flow/scenes.tcl $(wildcard constraints/ocu_shift.sdc)
+
+$(FLOW_BUILD)/6_clock_tree.odb: flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/5_detail_place.odb
+	$(run_stage)
+
+$(FLOW_BUILD)/7_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/6_clock_tree.odb
+	$(run_stage)
+
+# The last stage also writes final.odb, final.def and final.v, which sign-off reads.
+$(FLOW_BUILD)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/7_global_route.odb
+	@rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
+	$(run_stage)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/8_detail_route.odb
+	@test -s $@
+
+.PHONY: floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan_swap: $(FLOW_BUILD)/2_scan_swap.odb
 global_place: $(FLOW_BUILD)/3_global_place.odb
 scan_stitch: $(FLOW_BUILD)/4_scan_stitch.odb
 detail_place: $(FLOW_BUILD)/5_detail_place.odb
+clock_tree: $(FLOW_BUILD)/6_clock_tree.odb
+global_route: $(FLOW_BUILD)/7_global_route.odb
+detail_route: $(FLOW_BUILD)/8_detail_route.odb
+
+# GDS
+# KLayout merges the kit's cell and SRAM layouts into the routed DEF. It finds the LEFs by full
+# path, because the platform's layer file would look for them beside the DEF.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SRAM_MASTERS = $(foreach size,512x64 256x32 256x16 64x64,RM_IHPSG13_1P_$(size)_c2_bm_bist)
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(master).lef) $(KIT_SRAM)/lef/$(master).lef))
+GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_SRAM)/gds/$(master).gds)
+
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --lyt $(FLOW_PLATFORM)/sg13g2.lyt --map $(FLOW_PLATFORM)/sg13g2.map \
+	    --top ocu --out $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+	@grep -h '^gds:' $(FLOW_BUILD)/gds.log
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/final.gds
 
 # Floorplan and scan targets on the placed layout
 .PHONY: check_floorplan test_floorplan
@@ -72,9 +114,11 @@ test_flow_traps: $(FLOW_NETLIST)
 	    fi; \
 	done
 
-# Picture for the README
+# Picture of the routed layout, and a small copy of it for the repository
 .PHONY: layout_picture
-layout_picture: $(FLOW_BUILD)/5_detail_place.odb
-	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -gui -no_splash $(CURDIR)/flow/picture.tcl \
-	    > $(FLOW_BUILD)/picture.log 2>&1
+layout_picture: $(FLOW_BUILD)/final.def
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def QT_QPA_PLATFORM=offscreen timeout 600 \
+	    $(OPENROAD) -gui -no_splash $(CURDIR)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	@test -s $(FLOW_BUILD)/layout.png
+	convert $(FLOW_BUILD)/layout.png -resize 800x800 -colors 128 runs/layout.png
+	@test $$(stat -c %s runs/layout.png) -lt 300000 || { echo "runs/layout.png is over 300 KB"; exit 1; }

@@ -9,9 +9,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # Repair
-# scan_en is held by case analysis in the functional constraints, and the tool leaves such nets
-# unbuffered unless -case_ports (its own option, not OpenROAD's) asks for a tree to every SCE.
-repair_design -case_ports
+# scan_en needs a buffer tree to every SCE although the functional constraints hold it.
+repair_design {*}[tool_options repair_design]
 estimate_parasitics -placement
 
 # Report

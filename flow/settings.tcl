@@ -11,6 +11,7 @@ set platform_dir $flow_home/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -19,6 +20,7 @@ set macro_masters {
 }
 set macro_lefs {}
 set macro_libs_slow {}
+set macro_libs_fast {}
 foreach master $macro_masters {
     set lef $platform_dir/lef/$master.lef
     if {![file exists $lef]} {
@@ -26,6 +28,8 @@ foreach master $macro_masters {
     }
     lappend macro_lefs $lef
     lappend macro_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    # The SRAMs have no fast view at -40 C, so their -55 C one stands in at the fast corner.
+    lappend macro_libs_fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set wire_rc_file $platform_dir/setRC.tcl
 
@@ -117,3 +121,42 @@ set scan_band_height 15.12
 # Placement
 set place_density 0.62
 set setup_slack_target -0.42
+
+# Modes and corners from the clock tree on
+set shift_sdc_file constraints/ocu_shift.sdc
+set timing_modes [list func $sdc_file shift $shift_sdc_file]
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# Cells that no repair may add: the kit's bus keeper, clock gates other than those of the RTL,
+# and the antenna, fill and decap cells that later stages place themselves
+set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Clock tree
+# Liberty allows a fanout of 8 on clock nets too, so no leaf cluster may be larger.
+# No buffer distance is given. The tree builder takes 40 rows at least, and at 160 um
+# it built 35 levels and 4.2 ns of insertion delay, against about 10 levels and 1.8 ns without.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set setup_margin 0.05
+# Hold into IHP's SRAMs needs about 0.1 ns in hand at the fast corner to survive routing.
+set hold_margin 0.1
+
+# Global route
+# Metal2 and Metal3 are cut more than the upper layers, because crowding them slows detailed
+# routing. At 0.65 and 0.5 the middle of the die overflowed where the pass-through bus crosses it.
+set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# The global router leaves one or two tracks over on a vertical edge or two beside the record
+# block, whatever the adjustments (0.1 to 0.65 were seen), and the detailed router clears them.
+# A few tracks are let through, and more stop the stage.
+set overflow_limit 4
+# Extracted hold at the fast corner came out 0.1 ns under the global-route estimate on the short
+# paths from the west input pins, so repair at global route aims twice as far as at the tree.
+set route_hold_margin 0.2
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route and fill
+# No decap cells, because IHP's decap cells break rule M1.b next to some cells.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
+set route_iterations 64
+set route_seed 0

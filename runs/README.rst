@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+Each row is one layout run from the placed netlist through the clock tree
+and routing. Slacks are the worst over both modes (func at 8.333 ns, shift
+at 40 ns), setup at the slow corner and hold at the fast one, with 5% OCV.
+Stages 6 and 7 time on estimated parasitics and stage 8 on extracted ones.
+Overflow is the global router's total in tracks, at the first route of stage
+7, after its repair and at stage 8. DRC is the detailed router's own marker
+count. Area is the cells and macros that the layout reports, fill left out.
+
+The first netlist is the one of the first synthesis. The current one came
+after the change in the scorer's latency and has the same size within 1%.
+
+=====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
+run                    netlist   reached     WNS     TNS    hold    overflow   DRC  area (um2)   record
+=====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
+tree at 160 um         first     6           0.06    0      0.10    \-         \-   1,863,430    clock-tree-distance.rst
+tree unspaced          first     6           0.54    0      0.09    \-         \-   1,828,952    clock-tree-distance.rst
+route at 0.65/0.5      first     7           0.51    0      -0.01   1419/770   \-   1,835,667    route-congestion.rst
+route at 0.3/0.3       first     8           0.62    0      0.02    2/4/2      0    1,837,137    route-congestion.rst
+route at 0.2/0.2       current   7, stopped  0.47    0      0.10    2          \-   1,816,555    route-congestion.rst
+hold margin 0.1        current   8           0.81    0      -0.03   2/1/0      0    not kept     route-hold.rst
+hold margin 0.2        current   9 (GDS)     0.71    0      0.02    2/1/1      0    1,886,812    route-hold.rst
+port buffers           current   8           0.74    0      0.10    1/1/0      0    1,897,691    port-buffers.rst
+ungated SRAM clocks    current   8           0.67    0      0.09    1/1/0      0    1,897,451    signoff-full.rst
+=====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
+
+The run that stopped did so on an overflow of 2 tracks with no overflow
+allowed, and its slacks are those of stage 6. The ``hold margin 0.2`` run
+went through the whole sign-off (see ``signoff-full.rst``). The last
+run, with port buffers and the SRAM clocks on ungated nets, is what the
+scripts now make, and it has not been through sign-off.
+
+Run times of the last run at 4 threads, on a machine shared with other
+jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.
+Two runs of stages 6 to 8 from the same placement gave the same figures.

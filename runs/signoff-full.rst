@@ -1,0 +1,50 @@
+===================
+First full sign-off
+===================
+
+The first whole sign-off ran on the layout of the ``hold margin 0.2`` run
+(``signoff run signoff/ocu.toml -j 4 --out build/signoff-full``). These are
+the summary lines it had printed when this record was written::
+
+    PASS  placement    3 of 3 items passed, 61 s
+    FAIL  crossings    2 of 4 items passed, 131 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.second_stage (clk).
+            fail unlisted/shift: 1642 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.second_stage (clk).
+    PASS  antenna      1 of 1 items passed, 141 s
+    PASS  grid         7 of 7 items passed, 206 s
+    PASS  parasitics   3 of 3 items passed, 233 s
+    FAIL  electrical   18 of 19 items passed, 235 s
+            fail port_buffers: 31 ports meet logic with no buffer or pad between: raw_in[128], raw_in[129], raw_in[130], raw_in[131], raw_in[132] and 26 more
+    PASS  slack        39 of 39 items passed, 237 s
+    PASS  corners      12 of 12 items passed, 238 s
+    PASS  bench        15 of 15 items passed, 361 s
+    FAIL  equiv        5 of 6 items passed, 405 s
+            fail macros: 1 of 1812 macro inputs differ from the synthesised netlist: u_back.u_scorer.u_coef.u_macro/A_CLK
+    PASS  routing      6 of 6 items passed, 459 s
+    PASS  clocks       10 of 10 items passed, 494 s
+    PASS  lvs          13 of 13 items passed, 811 s
+
+Timing passes in both modes at every corner, and so do routing, antennas,
+the grid, the clock checks and LVS. Three items fail.
+
+The reset crossings are not listed in the sign-off configuration. They are a
+design and configuration matter, not one of the layout. The func entry can
+be taken from the draft that sign-off wrote (``scheme = "reset"`` from
+``rst_n`` to the two stages of ``u_reset_sync``), and the shift mode needs
+an entry of its own for the bypassed reset.
+
+The port buffers are described in ``port-buffers.rst``. The clock tree
+stage now buffers every port.
+
+The equivalence failure is a fault of the clock tree stage. The SRAM clock
+pins are hung on the tree after it is built, one level above the leaf
+nearest each SRAM, and the leaf nearest ``u_coef`` was behind one of the
+scorer's clock gates. The coefficient memory would then have stopped with
+that gate. The stage now takes a net for an SRAM only where the way up to
+the clock port has tree buffers alone, and ``u_coef`` joins an ungated net
+214 um away.
+
+DRC, power, IR drop, mutants and the gate-level runs had not reported yet.
+Their lines will be at the end of ``build/signoff-full.log``, and the full
+report in ``build/signoff-full/report.json``. Neither of the two fixes above
+has been through a whole sign-off.
