@@ -47,7 +47,7 @@ test-model:
 	python3 model/gen_cases.py --check
 
 signoff-function:
-	signoff run signoff/ocu.toml --only lock,design,bench,mutants
+	signoff run signoff/ocu.toml --only lock,design,bench,mutants,coverage
 
 signoff-early: $(FLOW_BUILD)/5_detail_place.odb
 	signoff run signoff/ocu.toml --early $(FLOW_BUILD)/5_detail_place.def
@@ -56,3 +56,16 @@ ci: test-model signoff-function
 	$(MAKE) detail_place check_floorplan test_floorplan test_flow_traps
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v
 	$(MAKE) signoff-early
+
+# Full sign-off, outside CI: every stage to GDS from the sources, the sign-off command on the
+# result and the project's own checks on the routed design
+.PHONY: signoff own-checks
+signoff: $(FLOW_BUILD)/final.gds
+	$(MAKE) layout_picture
+	@status=0; \
+	signoff run signoff/ocu.toml --out build/signoff/ocu-full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FLOW_BUILD)/final.gds
+	$(MAKE) scan-sim reset-check loop-slack clock-report

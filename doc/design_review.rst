@@ -8,18 +8,19 @@ plan and reported only faults that it could show with a failing case.
 DR-1 to DR-22 come from the first round, DR-23 to DR-28 from a second
 reading of the plan. Every fix below is in the specification. The last
 column names the testbench run (``+test=NAME``), model test or layout run
-that covers the case. The status of each run is in the README's results
-table and in ``runs/``.
+that covers the case. The status is that of the bench, model and
+layout runs at the RTL freeze (see the README).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 8 30 20
+   :widths: 6 32 8 26 18 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-1
      - Twelve 28-bit sums and eleven wider fields cannot each sit inside one
        64-bit slice word.
@@ -29,6 +30,7 @@ table and in ``runs/``.
        records".
      - ``limit`` (sums near 2^28, counts near 65,535, x at 0 and 2047);
        item-7 loop slack report
+     - passes; loop slack 1.33 ns
    * - DR-2
      - An object at 65,000 pixels takes a 600-pixel run. Word 0 is
        overwritten before the limit is seen, or a same-cycle compare steers
@@ -37,6 +39,7 @@ table and in ``runs/``.
      - Pixel count in word 0, registered limit test, old record to the
        feature buffer before any write.
      - ``limit``; loop slack report
+     - passes
    * - DR-3
      - Closes at line end block the one-object scorer for 15 x 42 cycles, so
        sustained throughput falls to 0.78.
@@ -44,6 +47,7 @@ table and in ``runs/``.
      - A close only queues the label (depth 32), and the scorer fetches the
        record when free.
      - ``workload`` (``FIGURE sustained_throughput``)
+     - passes
    * - DR-4
      - A stale root folds A into B after B was folded into A, so the links
        form a cycle and sums count twice.
@@ -52,6 +56,7 @@ table and in ``runs/``.
        reads see every earlier link write.
      - ``shapes`` (the P1 to P3 frame, the W bottom giving one result of 13
        pixels, the 4x6 frame); model tests
+     - passes
    * - DR-5
      - 137 objects on one line and 120 new dots on the next need label 257,
        and a waiting matcher deadlocks.
@@ -59,18 +64,21 @@ table and in ``runs/``.
      - A run that finds the run list full or no free label is dropped,
        counted and flagged.
      - ``overflow``
+     - passes
    * - DR-6
      - Long result back-pressure makes a latency check fail by construction.
      - serious
      - The latency bound holds while ``m_axis_tready`` is high, and only
        such runs print the figure.
      - ``backpressure`` (results checked, no latency figure)
+     - passes
    * - DR-7
      - An 80 um gap in the record block gives 333 tracks for about 525
        wires.
      - serious
      - A 200 um gap with the record block flush east.
      - floorplan check; congestion at the first global route
+     - floorplan check passes; the first global route leaves one track over by the record block, which detailed routing clears
    * - DR-8
      - Runs at x = 0 wrap in 11 bits and do not touch, and width 2048
        wraps the x counter.
@@ -78,28 +86,33 @@ table and in ``runs/``.
      - Overlap in 12 bits, width 0 or above 2048 refused, a line ends at
        the configured width.
      - ``shapes`` (x = 0 and 2047), ``config``
+     - passes
    * - DR-9
      - A signed 16 x 16 bias multiplier reads 40,000 pixels as negative.
      - minor
      - Signed 16 by unsigned 16.
      - ``limit`` (objects above 32,768 pixels)
+     - passes
    * - DR-10
      - A closed label reused on the next line would take the old record
        through the bypass.
      - minor
      - ``INIT`` takes a zero operand and never the bypass.
      - ``shapes``
+     - passes
    * - DR-11
      - A reset of the pass-through breaks its two-cycle latency.
      - minor
      - No reset on either stage.
      - ``reset`` (``FIGURE passthru_latency``)
+     - passes
    * - DR-12
      - A configuration beat inside a run leaves a run that belongs to no
        live object.
      - minor
      - Either ends the line as if ``tlast`` had come, with a flag.
      - ``config``
+     - passes
    * - DR-13
      - The core and die aspect, the east margin and the coefficient macro's
        supply band were off.
@@ -107,17 +120,20 @@ table and in ``runs/``.
      - Core and die recomputed, record block flush east, straps placed from
        each macro's pins.
      - floorplan check; sign-off macros and grid checks
+     - passes
    * - DR-14
      - The cell estimate left out about 4,000 placed cells.
      - minor
      - Rows added, ``LANES`` set from the placed count.
      - first synthesis and placement counts in ``runs/``
+     - done, ``runs/first-synthesis.rst``
    * - DR-15
      - A free ``scan_mode`` in the functional constraints puts ``rst_n`` on
        every flop.
      - minor
      - Case analysis holds ``scan_en`` and ``scan_mode`` at 0 in ``func``.
      - sign-off sdc and crossings checks
+     - passes
    * - DR-16
      - A fetch right after an update of its label skips its reads and loads
        stale capture flops.
@@ -125,17 +141,20 @@ table and in ``runs/``.
      - The feature buffer loads through the bypass.
      - ``shapes`` (one object followed by an empty line, one ending on the
        last line)
+     - passes
    * - DR-17
      - Holding ``tready`` for every pixel in flight stops the input whenever
        one run waits.
      - serious
      - Only entries that beats in flight can still push are counted.
      - ``workload``, ``peak``
+     - passes
    * - DR-18
      - An idle ``tvalid`` cycle splits a run.
      - serious
      - Only valid beats advance the run state.
      - random ``tvalid`` gaps in every run
+     - passes
    * - DR-19
      - With A = 60,000, B = 5,000 and a joining run of 1,000, the order of
        ``ADD`` and ``FOLD`` changes the results.
@@ -143,22 +162,26 @@ table and in ``runs/``.
      - ``ADD`` first, then the folds in x order, and the limit rule covers
        reaching exactly 65,535.
      - ``limit``
+     - passes
    * - DR-20
      - Releasing a closed label at its fetch changes the result order under
        back-pressure.
      - serious
      - Release is defined in the command stream.
      - ``shapes``, ``backpressure``
+     - passes
    * - DR-21
      - A second one-line frame walks into labels freed by the frame end.
      - serious
      - A frame end frees every label and empties the previous-line list.
      - ``config`` (two one-line frames, an empty frame)
+     - passes
    * - DR-22
      - At 3 lanes, grade by grade scoring takes 56 cycles against 53.3.
      - minor
      - Products spread over the lanes with grades mixing.
      - ``FIGURE result_latency`` in every run with ``m_axis_tready`` high
+     - passes at 4 lanes; 3 lanes checked with a copy of the package
    * - DR-23
      - With one free queue entry, a belt ``tlast`` pixel that ends a run
        pushes a run and a line-end token but is counted as one.
@@ -166,6 +189,7 @@ table and in ``runs/``.
      - The ``tready`` credit counts every token and run a beat can push, also
        while unclassified. An assertion holds the queue from overflow.
      - ``workload``, ``overflow``, ``config``; queue assertion in every run
+     - passes
    * - DR-24
      - A limit close queued behind the feature buffer overtakes closes
        already in the close queue, or hangs if it waits.
@@ -173,12 +197,14 @@ table and in ``runs/``.
      - A limit close suspends its command, every queued fetch is served,
        then the old record is graded.
      - ``limit`` (a fold past the limit while closes are queued)
+     - passes
    * - DR-25
      - Lowest-free-first allocation reuses labels whose fetch is pending
        and stalls the input for about 800 cycles a line.
      - serious
      - Rotating allocation from the last label allocated.
      - ``workload`` (``FIGURE sustained_throughput``)
+     - passes
    * - DR-26
      - A limit hit after a bypass finds the old record only in the
        last-record register.
@@ -186,6 +212,7 @@ table and in ``runs/``.
      - The limit test settles before any write, and the feature buffer
        takes the selected operand.
      - ``limit``
+     - passes
    * - DR-27
      - An object that ends at exactly 65,535 pixels leaves an empty live
        label that gives a second, empty result.
@@ -193,6 +220,7 @@ table and in ``runs/``.
      - Closing an empty record gives no result and no count, and an empty
        record's x extent is 2047 to 0.
      - ``limit``; model tests
+     - passes
    * - DR-28
      - A beat after a line that ended at the configured width starts a
        one-pixel line and closes every object on the belt.
@@ -200,3 +228,4 @@ table and in ``runs/``.
      - Beats are discarded until ``tlast``, ``tuser[0]`` or a configuration
        beat.
      - ``config``; model tests
+     - passes
