@@ -611,3 +611,11 @@ its own Metal5 straps over its Metal4 supply pins (``VDD!``,
 were left out, because Metal5 runs parallel to the rails and such straps
 blocked the rails' via stacks. Signals and the clock route on Metal2 to
 Metal5.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 2447af6, once the testbench reached 98.6% of
+the lines and 97.2% of the branches and caught 28 of 30 mutants and 20 of
+20 control mutants. From then on an RTL change needs a reason from a
+report, a review or a failing test, and goes with its own commit.

@@ -10,7 +10,8 @@ Overflow is the global router's total in tracks, at the first route of stage
 7, after its repair and at stage 8. DRC is the detailed router's own marker
 count. Area is the cells and macros that the layout reports, fill left out.
 
-The first netlist is the one of the first synthesis. The current one came
+The synthesis runs and the choice of ``LANES`` are in
+``first-synthesis.rst``. The first netlist is the one of the first synthesis. The current one came
 after the change in the scorer's latency and has the same size within 1%.
 
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
@@ -25,13 +26,15 @@ hold margin 0.1        current   8           0.81    0      -0.03   2/1/0      0
 hold margin 0.2        current   9 (GDS)     0.71    0      0.02    2/1/1      0    1,886,812    route-hold.rst
 port buffers           current   8           0.74    0      0.10    1/1/0      0    1,897,691    port-buffers.rst
 ungated SRAM clocks    current   8           0.67    0      0.09    1/1/0      0    1,897,451    signoff-full.rst
+full sign-off 2        freeze    sign-off    0.56    0      0.13    1/1/0      0    1,897,451    signoff-full.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
 allowed, and its slacks are those of stage 6. The ``hold margin 0.2`` run
-went through the whole sign-off (see ``signoff-full.rst``). The last
-run, with port buffers and the SRAM clocks on ungated nets, is what the
-scripts now make, and it has not been through sign-off.
+went through the whole sign-off (see ``signoff-full.rst``). The
+``full sign-off 2`` row is the layout that the scripts make from the frozen
+RTL (commit 72e5442), timed by the sign-off command on extracted
+parasitics, and every check passed there but the first ``record``.
 
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.

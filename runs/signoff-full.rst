@@ -48,3 +48,68 @@ DRC, power, IR drop, mutants and the gate-level runs had not reported yet.
 Their lines will be at the end of ``build/signoff-full.log``, and the full
 report in ``build/signoff-full/report.json``. Neither of the two fixes above
 has been through a whole sign-off.
+
+Second full sign-off
+====================
+
+The second whole run (commit 72e5442, ``signoff run signoff/ocu.toml --out
+build/signoff-full``) read the layout that the scripts make now, with the
+port buffers, the SRAM clocks on ungated nets and the reset crossing listed
+for both modes. Every check passed but ``record``, which needs a first run
+with ``--record`` to write ``runs/signoff.csv``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  bench        15 of 15 items passed, 11 s
+    PASS  coverage     3 of 3 items passed, 15 s
+    PASS  structure    6 of 6 items passed, 43 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  antenna      1 of 1 items passed, 103 s
+    PASS  crossings    6 of 6 items passed, 136 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  macros       19 of 19 items passed, 165 s
+    PASS  mutants      2 of 2 items passed, 173 s
+    PASS  parasitics   3 of 3 items passed, 178 s
+    PASS  electrical   19 of 19 items passed, 179 s
+    PASS  slack        39 of 39 items passed, 191 s
+    PASS  corners      12 of 12 items passed, 194 s
+    PASS  gatesim      24 of 24 items passed, 379 s
+    PASS  exceptions   3 of 3 items passed, 430 s
+    PASS  clocks       10 of 10 items passed, 430 s
+    PASS  constrained  19 of 19 items passed, 431 s
+    PASS  sdc          20 of 20 items passed, 437 s
+    PASS  power        3 of 3 items passed, 441 s
+    PASS  routing      6 of 6 items passed, 464 s
+    PASS  rtl          7 of 7 items passed, 544 s
+    PASS  ir           2 of 2 items passed, 544 s
+    PASS  lvs          13 of 13 items passed, 747 s
+    PASS  drc          3 of 3 items passed, 2828 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+
+The main figures of that run:
+
+==========================================  ==========
+figure                                      value
+==========================================  ==========
+worst setup slack, func, slow corner        0.560 ns
+worst hold slack, both modes, fast corner   0.129 ns
+worst setup slack, shift, slow corner       13.21 ns
+clock skew / mean latency                   0.235 / 1.70 ns
+port skew                                   0.144 ns
+placed cells / logic cells                  67,320 / 47,156
+utilization                                 56.7%
+power at the workload, typical corner       56.8 mW
+static IR drop                              0.09% (1.1 mV)
+DRC markers (main and extra rules)          0
+==========================================  ==========
+
+DRC took 47 minutes of the 48. The block is flat, so this run is also its
+flat timing. The drop is measured from ideal supplies at the block's own
+TopMetal1 pins, so the chip's grid above them is not counted.
