@@ -113,3 +113,21 @@ DRC markers (main and extra rules)          0
 DRC took 47 minutes of the 48. The block is flat, so this run is also its
 flat timing. The drop is measured from ideal supplies at the block's own
 TopMetal1 pins, so the chip's grid above them is not counted.
+
+Release rebuild
+===============
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 5169e02
+rebuilt synthesis, the layout and the GDS, and ended with::
+
+    PASS  drc          3 of 3 items passed, 2747 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ocu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SCAN_SIM PASS chains 8 flops 9260
+    LOOP_SLACK item7_loop slow 1.327 0.381
+    LOOP_SLACK run_acc slow 1.215 0.498
+
+Its figures equal those of the second run, so the flow repeats exactly at
+four threads. The clone had no copy of the locked limits beside it, so
+``lock`` and ``record`` were not judged there. The figures it recorded are
+in ``runs/signoff.csv``.
