@@ -1,4 +1,4 @@
-# Clock tree figures at each corner and the utilization of the core
+# Clock tree figures and SRAM clock offsets at each corner, and the utilization of the core
 
 set check_name "clock report"
 set result_tag CLOCK_REPORT
@@ -40,20 +40,191 @@ if {[llength $sinks] == 0 || $macro_sinks == 0} {
 }
 puts "CLOCK_SINKS [llength $sinks] macros $macro_sinks"
 
-# Arrival at each sink is taken midway between the early and late values, which takes the OCV
-# derates back out. Skew is the spread of these arrivals over every sink.
-proc sink_arrivals {corner pins} {
-    set arrivals {}
-    foreach pin $pins {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-        if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text match early late]} {
-            fail "no rising clock arrival at [get_full_name $pin] at $corner"
-        }
-        lappend arrivals [expr {($early + $late) / 2.0}]
+# Arrival at a clock pin is taken midway between the early and late values, which takes the OCV
+# derates back out. A pin off the clock network is refused, because a data net's arrival is
+# reported against the clock edge as well.
+set arrival_cache [dict create]
+
+proc clock_arrival {corner pin} {
+    set key [list $corner [get_full_name $pin]]
+    if {[dict exists $::arrival_cache $key]} {
+        return [dict get $::arrival_cache $key]
     }
-    return $arrivals
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![sta::is_clock $pin] || ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text match early late]} {
+        fail "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    dict set ::arrival_cache $key $arrival
+    return $arrival
 }
 
+proc sink_arrivals {corner pins} {
+    return [lmap pin $pins {clock_arrival $corner $pin}]
+}
+
+# Count, lowest, mean and highest arrival over a set of clock pins
+proc arrival_spread {corner pins} {
+    set arrivals [sink_arrivals $corner $pins]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    return [list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# SRAM clocks
+# The SRAMs hang on the register tree one level above the leaf buffers. We compare each SRAM's
+# clock with the registers that launch its address, data and enables and with those that capture
+# its read data. An offset is the SRAM's arrival less the mean of those registers, so a negative
+# offset means that the SRAM is clocked earlier.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_clock_pin A_CLK
+set sram_input_pins {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN}
+set sram_output_pins {A_DOUT*}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] >= 0} {
+        lappend srams [$inst getName]
+    }
+}
+set srams [lsort $srams]
+set expected_srams [expr {([llength $record_slots] + [llength $bottom_west_slots] + [llength $bottom_east_slots]) / 3}]
+if {[llength $srams] == 0 || [llength $srams] != $expected_srams} {
+    fail "found [llength $srams] SRAMs, the floorplan places $expected_srams"
+}
+
+# Register clock pins by pin and by instance, without the SRAMs
+set register_pins [dict create]
+set register_of_instance [dict create]
+foreach pin $sinks {
+    set cell [$pin instance]
+    if {![is_macro $cell]} {
+        dict set register_pins [get_full_name $pin] $pin
+        dict set register_of_instance [get_full_name $cell] $pin
+    }
+}
+
+set sram_rows {}
+foreach sram $srams {
+    set clock_pin [get_pins -quiet $sram/$sram_clock_pin]
+    if {[llength $clock_pin] != 1} {
+        fail "$sram has no $sram_clock_pin pin"
+    }
+
+    # Launch and capture registers
+    # Only register clock pins are kept, because the fanin also gives each tied input as a start
+    # point of its own.
+    set inputs [get_pins -quiet [lmap pattern $sram_input_pins {string cat $sram/$pattern}]]
+    set outputs [get_pins -quiet [lmap pattern $sram_output_pins {string cat $sram/$pattern}]]
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+        fail "$sram has [llength $inputs] address, data and enable pins and [llength $outputs] data outputs"
+    }
+    set launch {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[dict exists $register_pins $name]} {
+            lappend launch [dict get $register_pins $name]
+        }
+    }
+    set captured [dict create]
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set cell [get_full_name [$pin instance]]
+        if {[dict exists $register_of_instance $cell]} {
+            dict set captured $cell [dict get $register_of_instance $cell]
+        }
+    }
+    set capture [dict values $captured]
+    if {[llength $launch] == 0 || [llength $capture] == 0} {
+        fail "$sram has [llength $launch] launch and [llength $capture] capture registers"
+    }
+
+    # Timing at each corner
+    set timing {}
+    foreach corner $corners {
+        set arrival [clock_arrival $corner $clock_pin]
+        with_output_to_variable text [list report_slews -scenes $corner -digits 6 $clock_pin]
+        if {![regexp {\^ (-?[0-9.]+):(-?[0-9.]+)} $text match slew_early slew]} {
+            fail "no rising slew at $sram/$sram_clock_pin at $corner"
+        }
+        dict set timing $corner [list $arrival [arrival_spread $corner $launch] [arrival_spread $corner $capture] $slew]
+    }
+
+    # Net, routed length and driver
+    set iterm [[$block findInst $sram] findITerm $sram_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        fail "$sram/$sram_clock_pin is on no net"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] == 0} {
+        fail "no routed wire on [$net getName], the clock net of $sram"
+    }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} {
+        fail "no cell drives [$net getName], the clock net of $sram"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+
+    # Leaf buffer beside the SRAM, measured to its output as the clock tree stage placed it.
+    # An SRAM that the tree builder clocked itself can share its net with registers alone, and
+    # then it has none.
+    set leaf NULL
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal] || [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lassign [$output getAvgXY] found leaf_x leaf_y
+                set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+                if {$leaf eq "NULL" || $distance < $leaf_distance} {
+                    set leaf $inst
+                    set leaf_distance $distance
+                }
+            }
+        }
+    }
+    if {$leaf eq "NULL"} {
+        set leaf_name -
+        set leaf_distance -
+    } else {
+        set leaf_name [$leaf getName]
+        set leaf_distance [format %.1f $leaf_distance]
+    }
+
+    dict for {corner figures} $timing {
+        lappend sram_rows [list $sram $corner {*}$figures [$net getName] $length \
+            [[$driver getInst] getName] $driver_distance $leaf_name $leaf_distance]
+    }
+}
+
+puts "SRAM_CLOCK times in ns, lengths in um, offsets are the SRAM's arrival less the registers' mean"
+set row_format "SRAM_CLOCK %-31s %-4s %7s %6s %6s %6s %6s %6s %7s %6s %6s %6s %6s %5s %-19s %6s %-19s %5s %-20s %5s"
+puts [format $row_format instance corner arrival launch min mean max offset capture min mean max offset \
+    slew net length driver away leaf away]
+foreach row $sram_rows {
+    lassign $row sram corner arrival launch capture slew net length driver driver_distance leaf leaf_distance
+    lassign $launch launch_count launch_min launch_mean launch_max
+    lassign $capture capture_count capture_min capture_mean capture_max
+    puts [format $row_format $sram $corner [format %.3f $arrival] \
+        $launch_count [format %.3f $launch_min] [format %.3f $launch_mean] [format %.3f $launch_max] \
+        [format %+.3f [expr {$arrival - $launch_mean}]] \
+        $capture_count [format %.3f $capture_min] [format %.3f $capture_mean] [format %.3f $capture_max] \
+        [format %+.3f [expr {$arrival - $capture_mean}]] \
+        [format %.3f $slew] $net [format %.1f $length] \
+        $driver [format %.1f $driver_distance] $leaf $leaf_distance]
+}
+
+# Skew over every sink and over the registers alone
 set is_register {}
 foreach pin $sinks {
     lappend is_register [expr {![is_macro [$pin instance]]}]
@@ -77,7 +248,6 @@ foreach corner $corners {
 # Buffers of the tree
 # Walk from the clock port through every cell whose output carries the clock. A cell with one
 # input and one output counts as a buffer, any other (the clock gates) as a gate.
-set block [ord::get_db_block]
 set sink_names [dict create]
 foreach pin $sinks {
     dict set sink_names [get_full_name [$pin instance]] 1
@@ -145,7 +315,6 @@ if {[llength $gates] > 0} {
 
 # Utilization
 # Fill and decap cells are left out, since they only take up what the placement left free.
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

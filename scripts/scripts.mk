@@ -1,4 +1,4 @@
-# Project checks: scan shift, four-state reset, loop slack and clock tree figures
+# Project checks: scan shift, four-state reset, loop slack, clock tree and SRAM clock figures
 
 SCRIPTS_BUILD = build/scripts
 CHECK_TIMEOUT ?= 600
@@ -110,6 +110,10 @@ test-scripts:
 	$(PYTHON) tests/scripts/make_bad_input.py unreset-rtl $(RESET_RTL) --out $(SCRIPT_TESTS)/unreset_rtl
 	BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/clock_fanout.odb $(PNR) tests/scripts/clock_fanout.tcl \
 	    > $(SCRIPT_TESTS)/clock_fanout_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/clock_fanout_db.log; exit 1; }
+	for damage in open unrouted; do \
+	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/sram_$$damage.odb SRAM_DAMAGE=$$damage $(PNR) tests/scripts/sram_clock.tcl \
+	        > $(SCRIPT_TESTS)/sram_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/sram_$${damage}_db.log; exit 1; }; \
+	done
 
 	@$(call base_run,scan,scan-sim SCAN_OUT=$(SCRIPT_TESTS)/scan_base) \
 	$(call base_run,reset_rtl,reset-check-rtl RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
@@ -131,6 +135,8 @@ test-scripts:
 	$(call expect_failure,loop_spef,loop-slack LOOP_SPEF=tests/scripts/partial.spef LOOP_LOG=$(SCRIPT_TESTS)/loop_spef/loop.log,without parasitics,loop) \
 	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
+	$(call expect_failure,clock_sram_open,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_open.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_open/clock.log,no rising clock arrival at .*/A_CLK,clock) \
+	$(call expect_failure,clock_sram_unrouted,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_unrouted.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_unrouted/clock.log,no routed wire,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
