@@ -580,12 +580,22 @@ and 3 save about 7,000 and 3,600 cells but miss the sustained throughput
 target (0.918 and 0.941), so ``LANES`` is 4. The record of the first
 synthesis in ``runs/`` gives the counts per unit.
 
-The outline follows from 52% starting utilization. The standard-cell area
-of the scan-inserted netlist (about 0.96 mm2, every flop at the scan
-flop's area) and the eight macros (0.778 mm2) need a core of about
-3.34 mm2. At a die 1.4 times as wide as tall, with about 20 um from die
-to core, that gives a core of about 2177 x 1538 um and a die of about
-2217 x 1584 um. The flow computes the figures from the netlist each time.
+The outline follows from 52% starting utilization at RTL freeze. The
+standard-cell area of the scan-inserted netlist (959,961 um2, every flop at
+the scan flop's area) and the eight macros (778,003 um2) need a core of
+3.34 mm2 at 52%. The die is 1.4 times as wide as tall, and the core sits
+about 20 um inside it. The margins are rounded up to whole sites
+(0.48 um) on the west and east and whole rows (3.78 um) on the south and
+north, 20.16 um and 22.68 um. With core height h and width w,
+w = 1.4 (h + 45.36) - 40.32 and w h = 3.34 mm2, which gives h = 1538.46 um
+(407 rows) and w = 2176.80 um (4,535 sites). The die is then
+2217.12 x 1583.82 um (1.3999:1, 3,511,519 um2), under the specification's
+ceiling of 3,520,000 um2.
+
+These numbers are fixed in the floorplan settings. A later netlist, an ECO
+or a change of area moves neither the die, the core, the macros nor the
+pins. Its utilization at the floorplan follows from its area instead, and
+the floorplan check holds the die to the fixed numbers.
 
 The four record macros form a block in the north-east corner, flush with
 the top and east core edges. ``u_rec2`` and ``u_rec3`` sit at the top in

@@ -15,9 +15,11 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
+# SRAM clock pins
 # The tree builder gives macros a tree of their own, whose arrival drifts from the registers'.
-# The SRAMs are taken off the clock while it is built and hung on the register tree after.
+# By default the SRAMs are taken off the clock while it is built and hung on the register tree
+# after. With sram_clock_lead set, they stay on as sinks and the tree is built to clock them that
+# much ahead of the registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -27,15 +29,29 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [sta::is_clock [sta::find_pin [$iterm getName]]]} {
             lappend sram_clocks $iterm
-            $iterm disconnect
         }
     }
 }
-puts "clock: [llength $sram_clocks] SRAM clock pins taken off the tree"
+set sram_pins [lmap iterm $sram_clocks {$iterm getName}]
+if {$sram_clock_lead eq ""} {
+    foreach iterm $sram_clocks {
+        $iterm disconnect
+    }
+    puts "clock: [llength $sram_clocks] SRAM clock pins taken off the tree"
+    set lead_options {}
+} else {
+    foreach {mode sdc} $timing_modes {
+        set_mode $mode
+        set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
+    }
+    set_mode func
+    puts "clock: [llength $sram_clocks] SRAM clock pins on the tree, $sram_clock_lead ns ahead"
+    set lead_options [tool_options clock_tree_synthesis_lead]
+}
 
 # Tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis]
+    -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$lead_options
 
 # SRAMs on the register tree
 # Each SRAM joins the net that feeds the leaf buffer nearest its clock pin, one level above the
@@ -110,28 +126,210 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach iterm $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    set best_distance {}
-    dict for {name feed} $feeds {
-        lassign $feed net leaf_x leaf_y
-        if {[net_loads $net] >= $clock_cluster_size} {
+if {$sram_clock_lead eq ""} {
+    foreach iterm $sram_clocks {
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        set best_distance {}
+        dict for {name feed} $feeds {
+            lassign $feed net leaf_x leaf_y
+            if {[net_loads $net] >= $clock_cluster_size} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "clock: no feed net with room for [[$iterm getInst] getName]"
+        }
+        $iterm connect $best
+        puts [format "clock: %s on %s, %.1f um from its leaf buffer" [$iterm getName] [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+    }
+} else {
+    foreach {mode sdc} $timing_modes {
+        set_mode $mode
+        unset_clock_latency [get_pins $sram_pins]
+    }
+    set_mode func
+}
+
+# Scan chains by clock leaf
+# Each chain is put in order again so that the flops on one leaf net follow each other, since a
+# shift from one leaf to another sees the skew between the two. The chain keeps its members, its
+# head net and its last flop, which has a working reset.
+set scan_masters {}
+foreach {plain scan} $scan_twins {
+    lappend scan_masters $scan
+}
+
+proc is_scan_flop {inst} {
+    return [expr {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+proc single_output {inst} {
+    set outputs {}
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    if {[llength $outputs] == 1 && $inputs == 1} {
+        return [lindex $outputs 0]
+    }
+    return NULL
+}
+
+# The scan flop whose data input a net reaches, directly or through buffers
+proc next_in_chain {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0 && [llength $found] < 2} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_scan_flop $inst]} {
+                if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+                    lappend found $iterm
+                }
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [single_output $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        return NULL
+    }
+    return [lindex $found 0]
+}
+
+proc clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc leaf_changes {order} {
+    set changes 0
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[clock_leaf $previous] ne [clock_leaf $inst]} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
+proc trace_chain {chain} {
+    set bterm [[ord::get_db_block] findBTerm "$::scan_in_port\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "scan: no net on $::scan_in_port\[$chain\]"
+    }
+    set order {}
+    set data [next_in_chain [$bterm getNet]]
+    while {$data ne "NULL" && [llength $order] < 100000} {
+        set inst [$data getInst]
+        lappend order $inst
+        set data [next_in_chain [[$inst findITerm Q] getNet]]
+    }
+    return $order
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr scan_flops
+    }
+}
+set changes_before 0
+set changes_after 0
+set stitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [trace_chain $chain]
+    if {[llength $order] < 2} {
+        error "scan: chain $chain has [llength $order] flops"
+    }
+    set head [[[lindex $order 0] findITerm $scan_data_pin] getNet]
+    set last [lindex $order end]
+
+    set groups {}
+    foreach inst [lrange $order 0 end-1] {
+        dict lappend groups [clock_leaf $inst] $inst
+    }
+    set last_leaf [clock_leaf $last]
+    set new_order {}
+    dict for {leaf members} $groups {
+        if {$leaf ne $last_leaf} {
+            lappend new_order {*}$members
+        }
+    }
+    if {[dict exists $groups $last_leaf]} {
+        lappend new_order {*}[dict get $groups $last_leaf]
+    }
+    lappend new_order $last
+
+    incr changes_before [leaf_changes $order]
+    incr changes_after [leaf_changes $new_order]
+    foreach inst $new_order {
+        [$inst findITerm $scan_data_pin] disconnect
+    }
+    set previous $head
+    foreach inst $new_order {
+        [$inst findITerm $scan_data_pin] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    incr stitched [llength $new_order]
+}
+
+# Buffers left without loads by the new order go
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             continue
         }
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        set output [single_output $inst]
+        if {$output eq "NULL"} {
+            continue
         }
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
     }
-    if {$best eq ""} {
-        error "clock: no feed net with room for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts [format "clock: %s on %s, %.1f um from its leaf buffer" [$iterm getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
 }
+
+# Each chain traced again from its port
+set traced 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [llength [trace_chain $chain]]
+    lappend lengths $length
+    incr traced $length
+}
+if {$traced != $scan_flops || $stitched != $scan_flops} {
+    error "scan: chains of $lengths hold $traced of $scan_flops flops after the new order"
+}
+puts "scan: leaf changes along the chains $changes_before before, $changes_after after; $removed idle buffers removed; chain lengths $lengths"
 
 # Constraints on the built tree
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# Stage 8: fill, detailed route and the final database
+# Stage 8: fill and detailed route
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
@@ -32,17 +32,14 @@ if {$markers > 0 || $antenna_nets > 0} {
     error "route: $markers DRC markers and $antenna_nets antenna violations left"
 }
 
-# Final database
+# Routed database
 # It is written before extraction, which drops the router's patches.
 write_stage 8_detail_route
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # Timing on extracted parasitics
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/8_detail_route.spef
+read_spef $build_dir/8_detail_route.spef
 report_design_area
 report_clock_skew
 report_clock_latency

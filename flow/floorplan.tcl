@@ -30,8 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The die is die_aspect times as wide as tall: with core width w, height h and margins mx, my,
-# w = aspect * (h + 2 my) - 2 mx, and w * h is the core area.
+# The core must hold whole sites and rows, because the rows start at its corner.
 set site_master NULL
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
@@ -40,22 +39,22 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set mx [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
-set my [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set slope [expr {2.0 * ($die_aspect * $my - $mx)}]
-set core_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$die_aspect * ($core_height + 2.0 * $my) - 2.0 * $mx}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $mx}]
-set die_height [expr {$core_height + 2.0 * $my}]
+set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+foreach {name length step} [list "core margin x" $core_margin_x $site_width "core margin y" $core_margin_y $row_height \
+                                "core width" $core_width $site_width "core height" $core_height $row_height] {
+    set steps [expr {$length / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "outline: $name of $length um is not a whole number of $step um steps"
+    }
+}
+set fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4f), utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * $fill}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]] -site $site
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]] -site $site
 
 # Tracks on the cells' grid
 foreach layer $track_layers {
@@ -96,10 +95,10 @@ proc put_macro {inst x y orient} {
     puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
 }
 
-set core_x0 $mx
-set core_y0 $my
-set core_x1 [expr {$mx + $core_width}]
-set core_y1 [expr {$my + $core_height}]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$die_width - $core_margin_x}]
+set core_y1 [expr {$die_height - $core_margin_y}]
 
 # Record block, flush with the north and east core edges, two columns with the slice channel
 # between the rows and the gap between the columns.

@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(wildcard constraints/ocu_ports.sdc)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(FLOW_SDC) $(wildcard constraints/ocu_ports.sdc)
 
 # A stage runs its script, the first prerequisite, and keeps its log beside its checkpoint.
 # Its outputs are removed first, so a failed stage leaves none behind.
@@ -17,7 +17,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	@rm -f $@ $(basename $@).def $(basename $@).v
 	$(FLOW_ENV) $(PNR) $< > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
-	@grep -h '^outline:\|^scan:\|^worst setup\|^timing at\|^route:\|^clock:' $(basename $@).log || true
+	@grep -h '^outline:\|^scan:\|^worst setup\|^timing at\|^route:\|^clock:\|^eco:' $(basename $@).log || true
 endef
 
 $(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
@@ -43,15 +43,19 @@ $(FLOW_BUILD)/6_clock_tree.odb: flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_SCENES
 $(FLOW_BUILD)/7_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/6_clock_tree.odb
 	$(run_stage)
 
-# The last stage also writes final.odb, final.def and final.v, which sign-off reads.
 $(FLOW_BUILD)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/7_global_route.odb
-	@rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
 	$(run_stage)
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/8_detail_route.odb
+# The repair on extracted parasitics runs in every build. It also writes final.odb, final.def,
+# final.v and final.spef, which sign-off and the project's checks read.
+$(FLOW_BUILD)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/8_detail_route.odb
+	@rm -f $(addprefix $(FLOW_BUILD)/final.,odb def v spef)
+	$(run_stage)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/9_eco.odb
 	@test -s $@
 
-.PHONY: floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route
+.PHONY: floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route eco
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan_swap: $(FLOW_BUILD)/2_scan_swap.odb
 global_place: $(FLOW_BUILD)/3_global_place.odb
@@ -60,6 +64,7 @@ detail_place: $(FLOW_BUILD)/5_detail_place.odb
 clock_tree: $(FLOW_BUILD)/6_clock_tree.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 
 # GDS
 # KLayout merges the kit's cell and SRAM layouts into the routed DEF. It finds the LEFs by full

@@ -40,11 +40,14 @@ set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constrai
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 
 # Outline
+# The die and core were fixed at RTL freeze and stay put, so that no later netlist moves the
+# pins or the macros. They gave 52% utilization at the floorplan, at 1.4:1.
+set die_width 2217.12
+set die_height 1583.82
+set core_margin_x 20.16
+set core_margin_y 22.68
 set utilization 0.52
 set die_aspect 1.40
-# The floorplan rounds this up to whole sites (x) and rows (y), because the core corner snaps to
-# both: 20.16 um on the west and east, 22.68 um on the south and north.
-set core_margin 20.0
 set site CoreSite
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -137,6 +140,9 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennan
 set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# Empty: the SRAMs hang on the feed of the nearest leaf buffer. A time in ns: they are sinks of
+# the tree, clocked that much ahead of the registers.
+set sram_clock_lead ""
 set setup_margin 0.05
 # Hold into IHP's SRAMs needs about 0.1 ns in hand at the fast corner to survive routing.
 set hold_margin 0.1
@@ -149,9 +155,10 @@ set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # block, whatever the adjustments (0.1 to 0.65 were seen), and the detailed router clears them.
 # A few tracks are let through, and more stop the stage.
 set overflow_limit 4
-# Extracted hold at the fast corner came out 0.1 ns under the global-route estimate on the short
-# paths from the west input pins, so repair at global route aims twice as far as at the tree.
-set route_hold_margin 0.2
+# Hold at global route only keeps what the tree stage gave from the estimates. The last misses
+# are repaired on extracted parasitics after detailed routing, where a margin of 0.2 ns here had
+# cost 6,446 delay cells, most on scan paths that met hold after routing without them.
+set route_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -160,3 +167,7 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
 set route_iterations 64
 set route_seed 0
+
+# Repair on extracted parasitics
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02

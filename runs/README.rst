@@ -5,9 +5,10 @@ Runs
 Each row is one layout run from the placed netlist through the clock tree
 and routing. Slacks are the worst over both modes (func at 8.333 ns, shift
 at 40 ns), setup at the slow corner and hold at the fast one, with 5% OCV.
-Stages 6 and 7 time on estimated parasitics and stage 8 on extracted ones.
-Overflow is the global router's total in tracks, at the first route of stage
-7, after its repair and at stage 8. DRC is the detailed router's own marker
+Stages 6 and 7 time on estimated parasitics and stages 8 and 9 on extracted
+ones. Overflow is the global router's total in tracks, at the first route of
+stage 7, after its repair, at stage 8 and, from the hold recovery on, at the
+repair of stage 9. DRC is the detailed router's own marker
 count. Area is the cells and macros that the layout reports, fill left out.
 
 The synthesis runs and the choice of ``LANES`` are in
@@ -27,6 +28,9 @@ hold margin 0.2        current   9 (GDS)     0.71    0      0.02    2/1/1      0
 port buffers           current   8           0.74    0      0.10    1/1/0      0    1,897,691    port-buffers.rst
 ungated SRAM clocks    current   8           0.67    0      0.09    1/1/0      0    1,897,451    signoff-full.rst
 full sign-off 2        freeze    sign-off    0.56    0      0.13    1/1/0      0    1,897,451    signoff-full.rst
+hold recovery, 0.10    freeze    9           0.80    0      0.08    0/0/0/0    0    1,826,481    hold-recovery.rst
+SRAM pins as sinks     freeze    9           0.56    0      0.06    0/0/0/0    0    1,850,208    sram-clock-sinks.rst
+hold recovery, 0.15    freeze    9           0.79    0      0.08    0/0/0/0    0    1,829,152    hold-recovery.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow

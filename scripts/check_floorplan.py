@@ -2,12 +2,12 @@
 """Holds the placed OCU layout to its floorplan and scan targets."""
 
 import argparse
-import math
 import os
 import re
 import sys
 
 ASPECT_TOLERANCE = 0.005
+DIE_TOLERANCE = 0.001
 UTILIZATION_TOLERANCE = 2.0
 ALLOWED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # DEF names of the two orientations that keep a macro's Metal4 supply pins upright
@@ -155,14 +155,10 @@ def read_def(path):
 
 
 def core_box(layout, settings, sizes):
-    """The die less the margin, rounded up to whole sites and rows as the floorplan does."""
-    site = sizes.get("SITE " + settings.get("site", "CoreSite"), {}).get("size")
-    if site is None:
-        raise CheckError(f"lef: no size for site {settings.get('site')}")
-    margin = number(settings, "core_margin")
-    margin_x = math.ceil(margin / site[0] - 1e-9) * site[0]
-    margin_y = math.ceil(margin / site[1] - 1e-9) * site[1]
+    """The die less the fixed core margins."""
     x0, y0, x1, y1 = layout["die"]
+    margin_x = number(settings, "core_margin_x")
+    margin_y = number(settings, "core_margin_y")
     return x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y
 
 
@@ -182,6 +178,10 @@ def check_outline(layout, settings, sizes, faults, figures):
     target = number(settings, "die_aspect")
     if abs(aspect - target) > ASPECT_TOLERANCE:
         faults.append(f"outline: die aspect {aspect:.4f}, target {target}")
+    width = number(settings, "die_width")
+    height = number(settings, "die_height")
+    if (x0, y0) != (0, 0) or abs(x1 - width) > DIE_TOLERANCE or abs(y1 - height) > DIE_TOLERANCE:
+        faults.append(f"outline: die ({x0:.2f} {y0:.2f}) to ({x1:.2f} {y1:.2f}), fixed at {width:.2f} x {height:.2f} um")
 
 
 def check_utilization(layout, settings, sizes, faults, figures):

@@ -96,3 +96,8 @@ max = 2.0
 [[goal]]
 figure = "bench_min_passthru_latency"
 min = 2.0
+
+# Outline from 52% starting utilization at 1.4:1, 2217 x 1584 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3520000

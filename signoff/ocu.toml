@@ -2,10 +2,14 @@
 include = "signoff/ocu.limits.toml"
 design = "design.json"
 
+# The layout's build folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/ocu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -40,7 +40,10 @@ END RAM
 
 SETTINGS = """set utilization 0.52
 set die_aspect 1.40
-set core_margin 20.0
+set die_width 210.0
+set die_height 150.0
+set core_margin_x 20.16
+set core_margin_y 22.68
 set site CoreSite
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
@@ -175,6 +178,9 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_wrong_aspect(self):
         self.assert_fails(layout(die=(225, 150)), "die aspect")
 
+    def test_moved_die(self):
+        self.assert_fails(layout(die=(211.0, 150.7)), "fixed at 210.00 x 150.00 um")
+
     def test_overfull_core(self):
         self.assert_fails(layout(extra_cells=2000), "utilization")
 
@@ -191,7 +197,8 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_flow_settings_are_readable(self):
         settings = check_floorplan.read_settings(os.path.join(ROOT, "flow", "settings.tcl"))
-        for name in ("utilization", "die_aspect", "core_margin", "macro_halo", "macro_edge_clearance",
+        for name in ("utilization", "die_aspect", "die_width", "die_height", "core_margin_x",
+                     "core_margin_y", "macro_halo", "macro_edge_clearance",
                      "scan_chains"):
             check_floorplan.number(settings, name)
         self.assertEqual(settings["signal_layers"], "Metal2-Metal5")
