@@ -529,7 +529,10 @@ registers keep the free-running clock.
 
 Every flop is replaced by its scan twin after the floorplan and stitched
 by location after global placement into eight chains of equal length
-(within one flop), ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in
+(within one flop), ``scan_in[i]`` to ``scan_out[i]``. Once the clock tree
+stands, each chain is put in order again so that the flops of one leaf
+clock net follow each other, which keeps most shift paths clear of the
+skew between leaves. The SRAMs are not in
 the chains. Each chain ends on a flop that has a reset, so ``scan_out`` is
 known after reset, and never on a synchronizer's first stage. At-speed
 test is launch-off-capture (VLSI Test Background, section 1.5.2), so
