@@ -6,7 +6,11 @@ The plan was reviewed before any design work by reviews that had only
 the requirements and the plan. Each one worked concrete cases through the
 plan and reported only faults that it could show with a failing case.
 DR-1 to DR-22 come from the first round, DR-23 to DR-28 from a second
-reading of the plan. Every fix below is in the specification. The last
+reading of the plan. DR-29 to DR-32 are gaps in the tests and proofs that
+the mutant and coverage reports and a review of the flow showed after the
+RTL freeze, and their fixes are in the tests, the equivalence jobs and
+the interface description, with no RTL change. Every other
+fix below is in the specification. The last
 column names the testbench run (``+test=NAME``), model test or layout run
 that covers the case. The status is that of the bench, model and
 layout runs at the RTL freeze (see the README).
@@ -186,8 +190,11 @@ layout runs at the RTL freeze (see the README).
      - With one free queue entry, a belt ``tlast`` pixel that ends a run
        pushes a run and a line-end token but is counted as one.
      - serious
-     - The ``tready`` credit counts every token and run a beat can push, also
-       while unclassified. An assertion holds the queue from overflow.
+     - The front end steps only when the run queue can take every token
+       that the step pushes, and ``s_axis_tready`` follows the credit rule
+       of "OCU interface", section "Input ready", which judges waiting
+       beats by ``tuser`` and ``tlast`` alone. An assertion holds the queue
+       from overflow.
      - ``workload``, ``overflow``, ``config``; queue assertion in every run
      - passes
    * - DR-24
@@ -229,3 +236,49 @@ layout runs at the RTL freeze (see the README).
        beat.
      - ``config``; model tests
      - passes
+   * - DR-29
+     - A ``tready`` credit that counts one line end too many or too few
+       after a waiting pixel passes every run, because only the timing of
+       ``s_axis_tready`` shows it (a surviving mutant of that count).
+     - minor
+     - The rule is stated cycle by cycle in "OCU interface", section
+       "Input ready", and the bench checks it in every cycle against every
+       run queue state that the ports allow.
+     - ``tready`` check in every run; ``shapes`` (run queue at its credit
+       limit at line ends); mutants check
+     - passes; the mutant is caught
+   * - DR-30
+     - With the run lists' read enable stuck at 1, a write to the current
+       list also drives that macro's read data (write-through), and no run
+       fails.
+     - minor
+     - None, since the mutant is equivalent at the ports. The matcher uses
+       read data only from the previous list, whose macro is never written
+       during its line. After the swap at a line end the first use of a
+       list is the read of its entry 0, so every entry used comes from a
+       read issued after the last write to that macro. Only the wrappers'
+       rule that read data holds until the next read is broken, inside
+       the block, where the bench may not look.
+     - this argument; the mutant stays listed as a survivor
+     - survives, equivalent
+   * - DR-31
+     - No case walks a chain of three links, so the link compression never
+       rewrites a second entry, and a fault there would go unseen.
+     - minor
+     - A frame builds the chain: four dots sit in the gaps of a comb, the
+       next line folds the comb into the first dot and each dot into the
+       next, and a bar below walks from the first dot through three links.
+     - ``shapes`` (three-link walk under the checksum set); model test of
+       the walk; coverage of the matcher's compression
+     - passes
+   * - DR-32
+     - The equivalence proof left registers free, so a netlist whose
+       registers match the RTL's only as a whole machine would pass.
+     - minor
+     - ``make eq`` also runs a proof with registers paired one to one. It
+       needs the checker's glitch rule off, since the stitched scan data
+       pins read the ``raw_in`` pass-through register, so the free proof
+       with the rule stays beside it. The pairing is by function, not by
+       name (see ``tools/README.rst``).
+     - ``make eq`` in CI, on the placed netlist
+     - passes; names not held

@@ -77,12 +77,12 @@ section "Results". ``m_axis_tlast`` is high on the summary only.
 What is seen at the ports
 =========================
 
-``s_axis_tready`` comes from a register. It is low while the block is in
-reset, after the reset until the link table is cleared (see Reset), while
-a frame-end flush runs, and whenever the run queue cannot
-take every token that the beats already taken may still push. It never
-depends on ``s_axis_tvalid`` in the same cycle. When the block is only
-waiting for pixels it stays high, so beats can arrive every cycle.
+``s_axis_tready`` comes from a register and never depends on
+``s_axis_tvalid`` in the same cycle. It is low while the block is in reset
+and after the reset until the link table is cleared (see Reset). From then
+on it follows the run queue credit in "Input ready" below, so it also falls
+while a frame-end flush runs or the matcher falls behind. When the block is
+only waiting for pixels it stays high, so beats can arrive every cycle.
 
 ``m_axis_tvalid`` comes from the two-entry result queue. Once it is high
 it stays high, with the data unchanged, until ``m_axis_tready`` takes the
@@ -97,6 +97,90 @@ during and after reset as well, because neither stage has a reset.
 
 ``scan_out`` is low until the chains are stitched in the layout. With
 ``scan_en`` high, every scan flop shifts from its chain input.
+
+Input ready
+-----------
+
+A beat taken at a rising edge waits in the input register and the
+two-entry skid buffer until the front end takes it. In each cycle the front
+end takes at most one step, for the oldest waiting beat (the head), and it
+takes a step only when the run queue can hold every token that the step
+may push. The step depends on the head beat and on the state left by the
+steps before it: whether a line is open and at which x, whether a run is
+open, whether beats are discarded after a ``LONG_LINE`` end, and whether a
+packet is being applied or waits for its frame's summary.
+
+==================================  ===========  ==================  =========
+head beat                           step         tokens for the      beat
+                                                 credit test         leaves
+==================================  ===========  ==================  =========
+configuration or ``tuser[0]``       line end     1, plus 1 if a run  no
+pixel, while a line is open                      is open
+configuration, no line open, no     frame end    1                   no
+packet being applied
+configuration, in a packet whose    applied      none                yes
+summary has entered the result
+queue
+pixel after a ``LONG_LINE`` end,    discarded    none                yes
+without ``tuser[0]``
+any other pixel                     pixel        2 if it ends its    yes
+                                                 line, else 1 if a
+                                                 run is open
+==================================  ===========  ==================  =========
+
+A pixel ends its line when it has ``tlast`` or lies at x = width - 1. A
+configuration beat of a packet whose summary has not yet entered the
+result queue takes no step. Any other step is taken only when C plus its
+tokens is at most 4, the run queue depth, so applied and discarded beats
+never wait. C counts the tokens in the run queue and the tokens of
+the steps taken in earlier cycles that have not reached it yet. Those are
+the tokens that a step really pushes, from the pixel's top class: a pixel
+step pushes a run when a run is open and the pixel is belt, or when it
+ends its line and a run is open or the pixel is foreground, and then a
+line-end token if it ends its line. A line-end step pushes the open run,
+if any, and a line-end token, and a frame-end step pushes a frame-end
+token. A step's tokens count in C from the cycle after the step until the
+matcher takes them.
+
+W is the most tokens that the waiting beats, followed by one plain pixel
+when ``s_axis_tready`` is high in the cycle, can push, over every choice
+of foreground or belt for their pixels, starting from the run and line
+state that the earlier steps left. For this bound a beat is judged from
+``tuser`` and ``tlast`` alone:
+
+* a configuration beat pushes the open run, a line end if a line is open,
+  and a frame end, and leaves no line open,
+* a pixel with ``tuser[0]`` first pushes the open run and a line end if a
+  line is open,
+* a pixel with ``tlast`` pushes a run if a run is open or the pixel is
+  foreground, and a line end, and leaves no line open,
+* any other pixel pushes the open run if it is belt, leaves a run open if
+  it is foreground, and leaves a line open.
+
+The bound does not look at x, so it does not foresee a ``LONG_LINE`` end,
+and it counts a frame end for every configuration beat, also inside a
+packet. Neither can overflow the queue, because the step itself waits for
+room.
+
+``s_axis_tready`` is high in cycle k + 1 exactly when, in cycle k, the link
+table is cleared, B - P + R <= 1 and C + W <= 4. B is the number of
+waiting beats at the start of cycle k, P is 1 when the step of cycle k
+takes the head beat away, and R is ``s_axis_tready`` in cycle k. The
+condition on B keeps the skid buffer from overflowing, and the one on C + W
+keeps ``tready`` low while the queue could not take what the beats can
+push.
+
+For example, take C = 2, ``tready`` low in cycle k, and two waiting
+beats: a pixel with ``tlast`` while a run is open, then a pixel with
+``tuser[0]``. The first can push the run and a line end. The second finds
+no line open, so it ends none, and alone it closes no run, so W = 2. The
+head's step needs 2 tokens and fits, so P = 1, and ``tready`` is high in
+cycle k + 1. A count that ended the line a second time would give W = 3
+and hold ``tready`` low.
+
+The ports do not show C, since the matcher takes tokens at times of its
+own. The testbench follows every state that the rule allows and fails
+when the observed ``s_axis_tready`` fits none of them.
 
 Reset
 -----

@@ -424,6 +424,20 @@ def case_shapes():
     case.mask_frame(["#.....#", "#..#..#", "#.....#", "#######", ".......", "..####.", "#.##.#.",
                      "###.#..", ".###.##", "......."])
 
+    # A walk of three links: four dots sit in the gaps of a comb. The runs of the fourth line
+    # fold the comb into the first dot and then each dot into the next, and nothing reads the
+    # first dot's link in between. The bar below walks from the first dot through the second
+    # and third to the fourth, and rewrites two links.
+    case.checksum_start(width=17)
+    case.mask_frame(["#################", "#...#...#...#...#", "#.#.#.#.#.#.#.#.#", "#.###.###.###.###",
+                     "#################", "................."])
+
+    # The run queue at its credit limit at line ends: one-pixel runs on every other pixel,
+    # shifted by one on the next line, so that every run adds and folds and the matcher falls
+    # behind. Half the lines end on a run that tlast closes, and the next line starts at once.
+    case.checksum_start(width=16)
+    case.mask_frame(["#.#.#.#.#.#.#.#.", ".#.#.#.#.#.#.#.#"] * 8 + ["................"])
+
     # DR-21: two one-line frames back to back, then an empty frame
     case.frame_start(width=6)
     case.mask_frame(["##..##"])

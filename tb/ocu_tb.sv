@@ -82,6 +82,7 @@ module ocu_tb;
   int unsigned total_beats;
   int packet_ends[$];
   int accept_edge[];
+  int beat_record[];
 
   // Pass control
   bit pass_active;
@@ -122,6 +123,12 @@ module ocu_tb;
   int edge_count;
   int last_progress_edge;
   int max_edges;
+
+  // Front end states that the observed s_axis_tready allows
+  front_state_t fronts[$];
+  bit fronts_active;
+  longint ready_checked;
+  int fronts_most;
 
   // Pass-through
   logic [RAW_BITS-1:0] raw_history [MAX_DELAY+1];
@@ -201,6 +208,7 @@ module ocu_tb;
       record.tuser = 2'(words[1].atoi());
       record.tlast = 1'(words[2].atoi());
       void'($sscanf(words[3], "%h", record.data));
+      record.top_class = top_class_of(record.data);
       records.push_back(record);
       total_beats += record.count;
       if (record.tuser[1] && record.tlast)
@@ -280,6 +288,16 @@ module ocu_tb;
     if (!load_expected({case_dir, "/", name, ".out"}))
       return;
     accept_edge = new[total_beats];
+    beat_record = new[total_beats];
+    begin
+      int beat;
+      beat = 0;
+      foreach (records[i])
+        for (int r = 0; r < int'(records[i].count); r++) begin
+          beat_record[beat] = i;
+          beat++;
+        end
+    end
   endfunction
 
   // Checks on every rising edge
@@ -294,6 +312,217 @@ module ocu_tb;
     for (int delay = 0; delay <= MAX_DELAY; delay++)
       if (raw_out !== raw_history[delay])
         raw_mismatch[delay]++;
+  endfunction
+
+  // Run queue credit behind s_axis_tready
+
+  // Most tokens that the beats taken and not yet stepped, and a plain pixel on
+  // the port while tready is high, can push, over every foreground or belt
+  // choice for their pixels
+  function automatic int token_bound(front_state_t state, bit port_ready);
+    int waiting_beats;
+    int slots;
+    int best;
+    int pushes;
+    bit run;
+    bit line;
+    bit configuration;
+    bit start;
+    bit last;
+    bit foreground;
+    in_record_t beat;
+    waiting_beats = beat_index - state.head;
+    slots = waiting_beats + int'(port_ready);
+    best = 0;
+    for (int choice = 0; choice < (1 << slots); choice++) begin
+      run = state.run_open;
+      line = state.line_open;
+      pushes = 0;
+      for (int slot = 0; slot < slots; slot++) begin
+        if (slot < waiting_beats) begin
+          beat = records[beat_record[state.head + slot]];
+          configuration = beat.tuser[1];
+          start = beat.tuser[0];
+          last = beat.tlast;
+        end else begin
+          configuration = 0;
+          start = 0;
+          last = 0;
+        end
+        foreground = choice[slot];
+        if (configuration) begin
+          pushes += int'(run) + int'(line) + 1;
+          run = 0;
+          line = 0;
+        end else begin
+          if (start && line) begin
+            pushes += int'(run) + 1;
+            run = 0;
+          end
+          if (last) begin
+            pushes += int'(run || foreground) + 1;
+            run = 0;
+            line = 0;
+          end else begin
+            pushes += int'(run && !foreground);
+            run = foreground;
+            line = 1;
+          end
+        end
+      end
+      if (pushes > best)
+        best = pushes;
+    end
+    return best;
+  endfunction
+
+  // One cycle of the front end: the step for the oldest beat not yet stepped,
+  // the queue count, and the tready that the cycle gives for the next one.
+  // The matcher takes a token (pop) and the frame's summary is queued (done)
+  // at times that the bench does not see, so both are inputs here.
+  function automatic front_state_t front_cycle(front_state_t state, bit ready_now, bit pop, bit done);
+    front_state_t next;
+    in_record_t beat;
+    int waiting_beats;
+    int committed;
+    int line_x;
+    int step_tokens;
+    bit head_valid;
+    bit configuration;
+    bit start;
+    bit at_width;
+    bit ends_line;
+    bit foreground;
+    bit want_end_line;
+    bit want_end_frame;
+    bit want_discard;
+    bit want_pixel;
+    bit fits;
+    bit apply;
+    bit head_pop;
+    int run_push;
+    int mark_push;
+
+    next = state;
+    waiting_beats = beat_index - state.head;
+    committed = state.staged + state.pending + state.queued;
+    head_valid = waiting_beats > 0;
+    beat = head_valid ? records[beat_record[state.head]] : '{default: 0};
+    configuration = head_valid && beat.tuser[1];
+    start = beat.tuser[0];
+    line_x = state.line_open ? state.x_next : 0;
+    at_width = line_x + 1 == state.width;
+    ends_line = beat.tlast || at_width;
+    foreground = beat.top_class != state.belt;
+
+    // Step of the head beat
+    want_end_line = head_valid && state.line_open && (configuration || start);
+    want_end_frame = configuration && !state.line_open && !state.in_packet;
+    want_discard = head_valid && !configuration && state.discarding && !start;
+    want_pixel = head_valid && !configuration && !(state.line_open && start) && !want_discard;
+    if (want_end_line)
+      step_tokens = 1 + int'(state.run_open);
+    else if (want_end_frame)
+      step_tokens = 1;
+    else if (want_pixel)
+      step_tokens = ends_line ? 2 : int'(state.run_open);
+    else
+      step_tokens = 0;
+    fits = committed + step_tokens <= RUN_QUEUE_DEPTH;
+    apply = configuration && !state.line_open && state.in_packet && !state.waiting;
+    head_pop = (want_pixel && fits) || want_discard || apply;
+
+    // Tready for the next cycle
+    next.ready = waiting_beats - int'(head_pop) + int'(ready_now) <= 1
+              && committed + token_bound(state, ready_now) <= RUN_QUEUE_DEPTH;
+
+    // Tokens of the step, counted from the next cycle on
+    run_push = 0;
+    mark_push = 0;
+    if (want_end_line && fits) begin
+      run_push = int'(state.run_open);
+      mark_push = 1;
+      next.run_open = 0;
+      next.line_open = 0;
+    end else if (want_end_frame && fits) begin
+      mark_push = 1;
+      next.discarding = 0;
+      next.in_packet = 1;
+      next.waiting = 1;
+    end else if (want_pixel && fits) begin
+      run_push = int'((state.run_open && !foreground) || (ends_line && (state.run_open || foreground)));
+      mark_push = int'(ends_line);
+      next.run_open = foreground && !ends_line;
+      next.line_open = !ends_line;
+      next.x_next = (line_x + 1) % WIDTH_MAX;
+      next.discarding = !beat.tlast && at_width;
+      next.in_packet = 0;
+    end
+    if (want_discard && beat.tlast)
+      next.discarding = 0;
+    if (state.waiting && done)
+      next.waiting = 0;
+    if (apply) begin
+      if (beat.data[3:0] == OP_WIDTH && beat.data[31:16] != 0 && int'(beat.data[31:16]) <= WIDTH_MAX)
+        next.width = int'(beat.data[31:16]);
+      if (beat.data[3:0] == OP_BELT)
+        next.belt = int'(beat.data[18:16]);
+      if (beat.tlast)
+        next.in_packet = 0;
+    end
+    next.head = state.head + int'(head_pop);
+    next.queued = state.queued + state.pending - int'(pop);
+    next.pending = state.staged;
+    next.staged = run_push + mark_push;
+    return next;
+  endfunction
+
+  function automatic front_state_t front_after_reset();
+    front_state_t state;
+    state = '{default: 0};
+    state.width = WIDTH_MAX;
+    state.ready = 1;
+    return state;
+  endfunction
+
+  // Called at each rising edge out of reset, before the edge's transfer is
+  // counted. Tracking starts at the first cycle with s_axis_tready high.
+  function automatic void check_ready();
+    front_state_t kept[$];
+    front_state_t next;
+    bit known;
+    if (!fronts_active) begin
+      if (s_axis_tready !== 1'b1)
+        return;
+      fronts_active = 1;
+      fronts.delete();
+      fronts.push_back(front_after_reset());
+    end
+    foreach (fronts[i])
+      if (fronts[i].ready == s_axis_tready)
+        kept.push_back(fronts[i]);
+    if (kept.size() == 0) begin
+      fail($sformatf("s_axis_tready %b at edge %0d after %0d input beats, which no run queue state allows",
+                     s_axis_tready, edge_count, beat_index));
+      return;
+    end
+    ready_checked++;
+    fronts.delete();
+    foreach (kept[i])
+      for (int pop = 0; pop <= int'(kept[i].queued > 0); pop++)
+        for (int done = 0; done <= int'(kept[i].waiting); done++) begin
+          next = front_cycle(kept[i], s_axis_tready, 1'(pop), 1'(done));
+          if (beat_index - next.head > 3)
+            continue;
+          known = 0;
+          foreach (fronts[j])
+            if (fronts[j] == next)
+              known = 1;
+          if (!known)
+            fronts.push_back(next);
+        end
+    if (fronts.size() > fronts_most)
+      fronts_most = fronts.size();
   endfunction
 
   function automatic void restart_pass();
@@ -515,6 +744,7 @@ module ocu_tb;
           fail("m_axis_tvalid not low in reset");
       end
       restart_pass();
+      fronts_active = 0;
     end else begin
       reset_edges = 0;
       if ($isunknown(s_axis_tready))
@@ -528,6 +758,7 @@ module ocu_tb;
                          ready_delay, READY_DELAY));
       end
       if (pass_active) begin
+        check_ready();
         take_input();
         take_output();
         watch_progress();
@@ -689,6 +920,11 @@ module ocu_tb;
       end
     end
 
+    if (ready_checked == 0) begin
+      fail("s_axis_tready never checked");
+      return;
+    end
+    $display("s_axis_tready checked in %0d cycles, up to %0d queue states kept", ready_checked, fronts_most);
     $display("FIGURE cycles %0d", edge_count);
     if (miss != "") begin
       fail(miss);
@@ -786,6 +1022,9 @@ module ocu_tb;
     last_progress_edge = 0;
     max_edges = 100000;
     raw_checked = 0;
+    fronts_active = 0;
+    ready_checked = 0;
+    fronts_most = 0;
     for (int delay = 0; delay <= MAX_DELAY; delay++) begin
       raw_history[delay] = '0;
       raw_mismatch[delay] = 0;

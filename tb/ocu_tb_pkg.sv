@@ -26,7 +26,27 @@ package ocu_tb_pkg;
     logic [1:0] tuser;
     logic tlast;
     logic [TDATA_BITS-1:0] data;
+    int top_class;
   } in_record_t;
+
+  // One possible state of the front end behind s_axis_tready. The bench keeps
+  // every state that the observed tready allows, because the matcher takes
+  // tokens from the run queue at times that the ports do not show.
+  typedef struct packed {
+    int head;
+    bit line_open;
+    int x_next;
+    bit discarding;
+    bit in_packet;
+    bit waiting;
+    int width;
+    int belt;
+    bit run_open;
+    int staged;
+    int pending;
+    int queued;
+    bit ready;
+  } front_state_t;
 
   // One line of a .out file
   typedef struct {
@@ -97,6 +117,16 @@ package ocu_tb_pkg;
         return 0;
     end
     return 1;
+  endfunction
+
+  // Top class of a pixel beat, ties to the lower class
+  function automatic int top_class_of(logic [TDATA_BITS-1:0] data);
+    int top;
+    top = 0;
+    for (int c = 1; c < CLASSES; c++)
+      if (data[BANDS*BAND_BITS+SCORE_BITS*c +: SCORE_BITS] > data[BANDS*BAND_BITS+SCORE_BITS*top +: SCORE_BITS])
+        top = c;
+    return top;
   endfunction
 
   // Blank lines and lines starting with # carry no record

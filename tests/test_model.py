@@ -196,6 +196,26 @@ def test_merged_label_freed_at_second_line_end():
     assert model.state[0] == m.LIVE
 
 
+def test_walk_of_three_links_is_compressed():
+    # Dots 1 to 4 sit in the gaps of comb 0. Line 3 folds the comb into dot 1 and each dot into
+    # the next, and reads no link of dot 1 after its fold.
+    rows = ["#################", "#...#...#...#...#", "#.#.#.#.#.#.#.#.#", "#.###.###.###.###"]
+    model = m.Ocu()
+    for beat in setup(17) + frame(rows):
+        model.step(*beat)
+    assert [entry.label for entry in model.previous] == [0, 1, 2, 3, 4]
+    assert model.parent[1:5] == [2, 3, 4, 4]
+
+    # The bar walks from dot 1 through dots 2 and 3 to dot 4, and both links on the way point
+    # at the root afterwards
+    for beat in row_beats("#" * 17):
+        model.step(*beat)
+    assert model.parent[1:3] == [4, 4]
+    for beat in row_beats("." * 17) + end_frame():
+        model.step(*beat)
+    assert results(model.outputs) == [result(61, 0, 16, 4)]
+
+
 # Front end
 
 def test_top_class_ties_go_to_lower_index():
