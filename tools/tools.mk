@@ -72,7 +72,7 @@ eq: $(EQ_NETLIST) $(SYNTH_DIR)/ocu.v
 SIM_MODELS = +define+FUNCTIONAL $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach size,$(SRAM_SIZES),$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SIM_SOURCES = $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(SIM_MODELS) $(if $(NETLIST),$(NETLIST),$(RTL_FILES)) $(BENCH_FILES)
+SIM_SOURCES = $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(SIM_MODELS) $(if $(NETLIST),$(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST),$(RTL_FILES)) $(BENCH_FILES)
 BENCH_RUNS = python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; print("\n".join(bench["plusargs"]))'
 CHECK_RUNS = failed=0; while read -r run; do \
 	log=$(SIM_DIR)/$(2)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
