@@ -34,6 +34,7 @@ synth: $(SYNTH_DIR)/ocu.v
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/scripts.mk
 
 clean:
@@ -57,10 +58,11 @@ ci: test-model signoff-function
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v
 	$(MAKE) signoff-early
 
-# Full sign-off, outside CI: every stage to GDS from the sources, the sign-off command on the
-# result and the project's own checks on the routed design
+# Full sign-off, outside CI: every stage to GDS from the sources, the hand-off views, the sign-off
+# command on the result and the project's own checks on the routed design and the views
 .PHONY: signoff own-checks
 signoff: $(FLOW_BUILD)/final.gds
+	$(MAKE) views
 	$(MAKE) layout_picture
 	@status=0; \
 	signoff run signoff/ocu.toml --out build/signoff/ocu-full $(SIGNOFF_FLAGS) || status=1; \
@@ -68,4 +70,4 @@ signoff: $(FLOW_BUILD)/final.gds
 	exit $$status
 
 own-checks: $(FLOW_BUILD)/final.gds
-	$(MAKE) scan-sim reset-check loop-slack clock-report
+	$(MAKE) scan-sim reset-check loop-slack clock-report views-readback

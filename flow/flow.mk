@@ -52,7 +52,7 @@ $(FLOW_BUILD)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD
 	@rm -f $(addprefix $(FLOW_BUILD)/final.,odb def v spef)
 	$(run_stage)
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/9_eco.odb
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/9_eco.odb
 	@test -s $@
 
 .PHONY: floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route eco

@@ -2,14 +2,16 @@
 include = "signoff/ocu.limits.toml"
 design = "design.json"
 
-# The layout's build folder; a trial layout is judged with -D flow=FOLDER
+# The layout's and the views' build folders; a trial layout is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"
+views = "build/views"
 
 [files]
 synth = "build/synth/ocu.v"
 def = "$flow/final.def"
-gds = "$flow/final.gds"
+# The hand-off GDS, merged and filled, from make views
+gds = "$views/ocu.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +51,12 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, released through the two-flop synchronizer in ocu_reset_sync"
+
+# Hand-off views, written by make views and copied to views/ by make views-commit
+[[rebuilt]]
+committed = "views/ocu.lef"
+built = "$views/ocu.lef"
+
+[[rebuilt]]
+committed = "views/ocu_*.lib"
+built = "$views/ocu_*.lib"
