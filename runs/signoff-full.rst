@@ -131,3 +131,45 @@ Its figures equal those of the second run, so the flow repeats exactly at
 four threads. The clone had no copy of the locked limits beside it, so
 ``lock`` and ``record`` were not judged there. The figures it recorded are
 in ``runs/signoff.csv``.
+
+Full sign-off 3, after the hold recovery
+========================================
+
+The hold recovery (``hold-recovery.rst``) and the repair stage moved the
+area, power and slack figures, so the whole sign-off was run again with
+``--record`` on the layout of commit 07446bd's settings, built from the
+sources in a folder of its own (``make signoff FLOW_BUILD=build/flow-rel
+SIGNOFF_FLAGS="--record -D flow=build/flow-rel"``). The locked limits lay
+beside the checkout, so ``lock`` was judged. It ended::
+
+    PASS  lvs          13 of 13 items passed, 628 s
+    PASS  drc          3 of 3 items passed, 2632 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ocu: 30 passed; not applicable: frozen, levels, faults, record
+    LOOP_SLACK item7_loop slow 1.211 0.245
+    LOOP_SLACK run_acc slow 0.917 0.405
+
+Its DEF is byte for byte that of the ``hold recovery, 0.15`` run, made
+from the same sources two hours earlier, so the flow repeats exactly at
+eight threads. That run judged the unfilled GDS. The filled hand-off GDS
+of the same layout passed the same DRC and LVS checks on their own
+(``--only drc,lvs``).
+
+==========================================  ===============  ===============
+figure                                      sign-off 2       sign-off 3
+==========================================  ===============  ===============
+worst setup slack, func, slow corner        0.560 ns         0.860 ns
+worst hold slack, both modes, fast corner   0.129 ns         0.080 ns
+worst setup slack, shift, slow corner       13.21 ns         13.06 ns
+clock skew / mean latency                   0.235 / 1.70 ns  0.199 / 1.67 ns
+port skew                                   0.144 ns         0.101 ns
+placed cells                                67,320           60,891
+cell area                                   1,119,449 um2    1,051,149 um2
+utilization                                 56.7%            54.6%
+power at the workload, typical corner       56.8 mW          56.5 mW
+static IR drop                              0.09% (1.1 mV)   0.063% (0.75 mV)
+DRC markers (main and extra rules)          0                0
+==========================================  ===============  ===============
+
+``runs/signoff.csv`` holds this run's figures.

@@ -1,0 +1,218 @@
+=====================
+OCU integration notes
+=====================
+
+The OCU is one flat hard macro of the IHP SG13G2 kit, ``ocu``, with a
+single clock (``clk``, 120 MHz), eight SRAM macros inside and its signal
+pins on Metal3 and Metal4. This page gives what the chip needs to place
+it, feed it, route to it and time it. The port functions are in "OCU
+interface" and the design in the specification. Unless a line names
+another run, every figure here comes from the layout of the release build
+(``runs/release.rst``).
+
+Outline
+=======
+
+The die is 2217.12 x 1583.82 um (3,511,519 um2), with its origin at the
+lower left corner, and it is placed in R0 or MX. The core sits 20.16 um
+inside the west and east edges and 22.68 um inside the south and north
+edges. The outline is fixed in the floorplan settings, so later builds of
+the block keep it and every pin.
+
+Pins
+====
+
+Signal pins are 0.72 um along the edge's normal by 0.2 um on the west and
+east edges (Metal3) and 0.2 x 0.72 um on the north edge (Metal4), at the
+die edge. Positions are the pin centres, in um from the die's lower left
+corner. Buses run at a pitch of 1.68 um on the sides and 4.8 um on the
+north edge.
+
+=========================  =====  =======  ========  =======================================
+pins                       edge   layer    pitch     position
+=========================  =====  =======  ========  =======================================
+``s_axis_tdata[207:0]``    west   Metal3   1.68      y = 299.88 (bit 207) to 647.64 (bit 0)
+``s_axis_tuser[1:0]``      west   Metal3   1.68      y = 649.32 (bit 1), 651.00 (bit 0)
+``s_axis_tlast``           west   Metal3             y = 652.68
+``s_axis_tready``          west   Metal3             y = 654.36
+``s_axis_tvalid``          west   Metal3             y = 656.04
+``raw_in[136:0]``          west   Metal3   1.68      y = 677.88 (bit 136) to 906.36 (bit 0)
+``m_axis_tdata[63:0]``     east   Metal3   1.68      y = 545.16 (bit 63) to 651.00 (bit 0)
+``m_axis_tlast``           east   Metal3             y = 652.68
+``m_axis_tready``          east   Metal3             y = 654.36
+``m_axis_tvalid``          east   Metal3             y = 656.04
+``raw_out[136:0]``         east   Metal3   1.68      y = 677.88 (bit 136) to 906.36 (bit 0)
+``scan_in[7:0]``           north  Metal4   4.8       x = 60.0 (bit 0) to 93.6 (bit 7)
+``scan_en``                north  Metal4             x = 98.4
+``scan_mode``              north  Metal4             x = 103.2
+``clk``                    north  Metal4             x = 108.0
+``rst_n``                  north  Metal4             x = 112.8
+``scan_out[7:0]``          north  Metal4   4.8       x = 117.6 (bit 0) to 151.2 (bit 7)
+=========================  =====  =======  ========  =======================================
+
+The west and east pins of ``raw_in`` and ``raw_out`` face each other at
+the same heights, as do the control pins of the two streams, so the
+chip's buses can run straight across the block's edges.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are pins on TopMetal1, in vertical straps 2.2 um wide
+that run the height of the core (from y = 6.68 to 1577.14 um), 75.6 um
+apart, 29 of each, with the two nets interleaved 37.8 um apart. The
+first ``VDD`` strap is centred at x = 71.56 um and the first ``VSS`` strap
+at x = 33.76 um. Each net also has its 5 um wide ring legs on TopMetal1
+at the west and east core edges among its pin shapes. The chip's
+TopMetal2 grid joins the block by horizontal stripes across these straps,
+with TopVia2 where a stripe crosses a strap of its own net. Every strap
+must be reached by the chip's grid, since the block's drop figures assume
+supplies at all of them (see IR drop).
+
+Keep-outs
+=========
+
+The block routes signals and its clock on Metal2 to Metal5, and its grid
+uses Metal1, Metal4 (inside the SRAMs), Metal5 and TopMetal1. The abstract
+LEF puts obstructions over the whole outline on Metal1 to Metal5 and on
+TopMetal1, apart from the pins. TopMetal2 is left to the chip, which may
+route over the block there, and the chip puts no fill, shapes or cells
+inside the outline below TopMetal2. The GDS is filled on Metal1 to
+TopMetal1 already.
+
+Clock
+=====
+
+``clk`` enters on the north edge and drives one buffered tree. The
+insertion delay below is from the ``clk`` pin to the registers' clock
+pins, on extracted parasitics, with the OCV derates taken back out. The
+SRAMs are clocked 0.14 to 0.68 ns ahead of their registers at the slow
+corner, on purpose.
+
+======================  ===============  =================
+corner                  mean insertion   register spread
+======================  ===============  =================
+slow, 1.08 V, 125 C     1.670 ns         0.198 ns
+typical, 1.20 V, 25 C   1.085 ns         not measured
+fast, 1.32 V, -40 C     0.748 ns         0.078 ns
+======================  ===============  =================
+
+The chip's tree must deliver ``clk`` to the block's pin this much earlier
+than to the chip's own registers that talk to the block, so that both
+sides share the same edge. The Liberty models carry the same latency in
+their arcs.
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the block's registers,
+at the slow corner with 5% OCV, and 0.25 ns of setup uncertainty. An input
+budget is the latest arrival at the pin after that edge that the chip may
+give, clock-to-output of its own register included. An output budget is
+the time that the chip may take from the pin to its register, setup
+included. The earliest arrival at an input and the shortest path after an
+output are 0 ns for hold.
+
+==========================================  ==========  ==========
+ports                                       input       output
+==========================================  ==========  ==========
+``s_axis`` inputs                           3.3 ns
+``s_axis_tready``                                       3.3 ns
+``m_axis_tready``                           4.2 ns
+``m_axis`` outputs                                      4.2 ns
+``raw_in``                                  4.6 ns
+``raw_out``                                             3.8 ns
+``scan_in``, ``scan_en``, ``scan_mode``     2.08 ns
+``scan_out``                                            2.08 ns
+==========================================  ==========  ==========
+
+The scan budgets are a quarter of the functional period, and 10 ns in
+shift at 25 MHz.
+
+The block was timed with each input driven by an ``sg13g2_buf_4`` and each
+output loaded with 10 fF. ``rst_n`` is asynchronous and has no budget. Its
+wire inside the block is bounded to 4 ns from the pin to the synchronizer.
+
+Reset
+=====
+
+``rst_n`` is active low. It clears the block at once when it falls and is
+released through a two-flop synchronizer. Counting the first rising edge
+of ``clk`` after ``rst_n`` rises as edge 1, ``s_axis_tready`` first goes
+high at edge 259, after the label table has been cleared one entry a
+cycle. No output is unknown after reset, which the four-state reset check
+shows on the routed netlist.
+
+Scan
+====
+
+Every flop is in one of eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+of 1,158 flops (chains 0 to 3) and 1,157 flops (chains 4 to 7), 9,260 in
+all. The SRAMs are not in the chains. Test is launch-off-capture:
+``scan_en`` high shifts the chains at 25 MHz, and the capture cycles run
+at speed with ``scan_en`` low. ``scan_mode`` high hands ``rst_n`` straight
+to every flop, bypassing the synchronizer, so that the tester controls the
+reset. In operation ``scan_en`` and ``scan_mode`` must be held low. Each
+chain ends on a flop with a reset, so every ``scan_out`` is known after
+reset.
+
+IR drop and power
+=================
+
+The specification allows 3% static drop on each rail from the chip's pads
+to the cells. At the workload the block's own grid drops 0.063% (0.75 mV)
+from ideal supplies at its TopMetal1 pins, so 2.94% is left to the chip's grid,
+bumps and package. The figure covers the block's grid only and assumes
+that every TopMetal1 strap is fed.
+
+The block takes 56.5 mW at the typical corner (1.20 V, 25 C) on the
+sustained workload of the testbench at 120 MHz, 13.0 mW of it in the
+clock tree and 2.2 mW in the SRAMs.
+
+Views
+=====
+
+``make views`` writes every view into ``build/views`` from the final
+routed database. The abstract and the timing models are also committed
+under ``views/``, and sign-off holds them equal to a new build.
+
+=====================================  ===========================================
+view                                   contents
+=====================================  ===========================================
+``ocu.gds``                            merged with the kit's cells and SRAMs, and
+                                       filled
+``ocu.lef``                            abstract: pins, obstructions on Metal1 to
+                                       Metal5 and TopMetal1, antenna gate and
+                                       diffusion areas on every signal pin
+``ocu_slow_1p08V_125C.lib``            timing model, slow corner
+``ocu_typ_1p20V_25C.lib``              timing model, typical corner
+``ocu_fast_1p32V_m40C.lib``            timing model, fast corner
+``ocu.v``                              routed netlist without fill
+``ocu_lvs.v``                          routed netlist with supply pins, for LVS
+                                       at the top
+``ocu.spef``                           parasitics of the routed layout
+``ocu_func.sdc``, ``ocu_shift.sdc``    hand-off constraints by mode, every value
+                                       written out
+=====================================  ===========================================
+
+Each timing model was written in a session with only its own corner
+loaded, from the constraints without driving cells, so that no arc counts
+the clock port's driver. The models' port timing agrees with the block's
+own at the same corner within the tolerance of the views read-back
+(``make views-readback``).
+
+Estimates
+=========
+
+These figures rest on models that are not full views, and are estimates:
+
+* The platform's extraction rules hold one nominal RC model. The slow and
+  fast corners take its capacitance times 1.12 and 0.88, and the SPEF is
+  the nominal one.
+* The SRAMs have no fast view at -40 C, so their -55 C view stands in at
+  the fast corner in the layout, sign-off and the fast timing model.
+* SRAM power comes from their Liberty models, and the drop inside the
+  SRAMs is not analysed, since their LEF gives only the supply pins.
+* The SRAMs are checked at their pins by LVS and timing only. Their
+  layouts are the kit's and are not analysed for drop or antennas.
+* Power uses activity from a simulation without cell delays, so glitch
+  power is left out.
