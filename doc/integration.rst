@@ -85,8 +85,8 @@ Clock
 ``clk`` enters on the north edge and drives one buffered tree. The
 insertion delay below is from the ``clk`` pin to the registers' clock
 pins, on extracted parasitics, with the OCV derates taken back out. The
-SRAMs are clocked 0.14 to 0.68 ns ahead of their registers at the slow
-corner, on purpose.
+SRAMs are clocked 0.18 to 0.25 ns ahead of their registers at the slow
+corner, on purpose, and the coefficient memory 0.70 ns ahead.
 
 ======================  ===============  =================
 corner                  mean insertion   register spread

@@ -31,6 +31,7 @@ full sign-off 2        freeze    sign-off    0.56    0      0.13    1/1/0      0
 hold recovery, 0.10    freeze    9           0.80    0      0.08    0/0/0/0    0    1,826,481    hold-recovery.rst
 SRAM pins as sinks     freeze    9           0.56    0      0.06    0/0/0/0    0    1,850,208    sram-clock-sinks.rst
 hold recovery, 0.15    freeze    9           0.79    0      0.08    0/0/0/0    0    1,829,152    hold-recovery.rst
+release 1.0            freeze    sign-off    0.86    0      0.08    0/0/0/0    0    1,829,152    release.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
@@ -38,7 +39,9 @@ allowed, and its slacks are those of stage 6. The ``hold margin 0.2`` run
 went through the whole sign-off (see ``signoff-full.rst``). The
 ``full sign-off 2`` row is the layout that the scripts make from the frozen
 RTL (commit 72e5442), timed by the sign-off command on extracted
-parasitics, and every check passed there but the first ``record``.
+parasitics, and every check passed there but the first ``record``. The ``release 1.0`` row
+is the clean-clone build of the release commit, timed by the sign-off
+command, and equals the ``hold recovery, 0.15`` layout.
 
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.
