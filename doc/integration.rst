@@ -8,7 +8,8 @@ pins on Metal3 and Metal4. This page gives what the chip needs to place
 it, feed it, route to it and time it. The port functions are in "OCU
 interface" and the design in the specification. Unless a line names
 another run, every figure here comes from the layout of the release build
-(``runs/release.rst``).
+(``runs/release.rst``). The typical-corner clock figures come from the
+clock report run on that same layout after the release.
 
 Outline
 =======
@@ -83,17 +84,18 @@ Clock
 =====
 
 ``clk`` enters on the north edge and drives one buffered tree. The
-insertion delay below is from the ``clk`` pin to the registers' clock
-pins, on extracted parasitics, with the OCV derates taken back out. The
-SRAMs are clocked 0.18 to 0.25 ns ahead of their registers at the slow
-corner, on purpose, and the coefficient memory 0.70 ns ahead.
+insertion delay below is from the ``clk`` pin to the clock pins of the
+registers and SRAMs, on extracted parasitics, with the OCV derates taken
+back out, as the clock report gives it. The SRAMs are clocked 0.18 to
+0.25 ns ahead of their registers at the slow corner, on purpose, and the
+coefficient memory 0.70 ns ahead.
 
 ======================  ===============  =================
 corner                  mean insertion   register spread
 ======================  ===============  =================
-slow, 1.08 V, 125 C     1.670 ns         0.198 ns
-typical, 1.20 V, 25 C   1.085 ns         not measured
-fast, 1.32 V, -40 C     0.748 ns         0.078 ns
+slow, 1.08 V, 125 C     1.548 ns         0.198 ns
+typical, 1.20 V, 25 C   1.010 ns         0.121 ns
+fast, 1.32 V, -40 C     0.699 ns         0.078 ns
 ======================  ===============  =================
 
 The chip's tree must deliver ``clk`` to the block's pin this much earlier

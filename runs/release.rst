@@ -133,3 +133,19 @@ Not run or not judged here: density (the sign-off command does not check
 it, and the fill leaves Activ at 30.8% against 35%), the insides of the
 SRAMs, glitch power, and the shift mode in the timing models. ``make views-readback-test``, which shows the read-back refusing seven
 damaged views, ran on the views of this layout outside the release run.
+
+Typical corner, after the release
+=================================
+
+The project's timing scripts timed the slow and fast corners only in the
+release run. Sign-off times all three, so the scripts were given the
+typical corner too, and ``make loop-slack clock-report`` ran again on the
+release layout (the same DEF, in a build of its own)::
+
+    LOOP_SLACK item7_loop typ 3.687 0.153
+    LOOP_SLACK run_acc typ 3.530 0.237
+    LOOP_SLACK_RESULT PASS
+    CLOCK_TREE typ skew 0.495 insertion 0.573 1.010 1.068
+    CLOCK_TREE typ register skew 0.121
+
+The slow and fast lines were the same as in the release run.

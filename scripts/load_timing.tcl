@@ -1,4 +1,4 @@
-# Layout, both corners, the constraints and parasitics for the timing checks
+# Layout, the three corners, the constraints and parasitics for the timing checks
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -23,8 +23,11 @@ set sdc [required_file TIMING_SDC]
 puts "$check_name: $db_file with $sdc"
 
 # Corners
+set cell_lib_typ $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_libs_typ [lmap master $macro_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib}]
 set corner_libs [dict create \
     slow [concat [list $cell_lib_slow] $macro_libs_slow] \
+    typ [concat [list $cell_lib_typ] $macro_libs_typ] \
     fast [concat [list $cell_lib_fast] $macro_libs_fast]]
 set corners [dict keys $corner_libs]
 
