@@ -74,6 +74,7 @@ module ocu
   ocu_matcher u_matcher (
     .clk         (clk),
     .rst_n       (reset_n),
+    .test_enable (scan_en),
     .token_valid (token_valid),
     .token       (token),
     .token_ready (token_ready),

@@ -8,6 +8,7 @@ module ocu_axis_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic [TDATA_BITS-1:0] s_axis_tdata,
   input  logic [1:0]            s_axis_tuser,
@@ -80,12 +81,23 @@ module ocu_axis_in
 
   // The input beat is written into the free slot every time, and the write
   // pointer moves only when the beat was not taken straight from the register.
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      if (in_valid && skid_write == 1'(entry)) begin
-        skid[entry] <= in_beat;
-      end
+  // Each entry loads in about a third of the workload's cycles, so each has its own clock gate
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic  entry_clock;
+    beat_t stored;
+
+    ocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && skid_write == 1'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= in_beat;
     end
+
+    assign skid[entry] = stored;
   end
 
   always_comb begin

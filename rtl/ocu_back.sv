@@ -52,6 +52,7 @@ module ocu_back
   ocu_record u_record (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .cmd_valid       (cmd_valid),
     .cmd             (cmd),
     .cmd_ready       (cmd_ready),

@@ -66,6 +66,7 @@ module ocu_front
   ocu_axis_in u_axis_in (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),

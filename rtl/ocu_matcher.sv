@@ -9,6 +9,7 @@ module ocu_matcher
 (
   input  logic   clk,
   input  logic   rst_n,
+  input  logic   test_enable,
 
   input  logic   token_valid,
   input  token_t token,
@@ -672,6 +673,7 @@ module ocu_matcher
   ocu_label_pool u_pool (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .search_close    (close_mode),
     .close_all       (close_all),
     .allocate        (pool_allocate),

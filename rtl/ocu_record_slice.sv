@@ -10,6 +10,7 @@ module ocu_record_slice #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Controls for the next cycle
   input  logic         select_next,
@@ -222,18 +223,41 @@ module ocu_record_slice #(
   assign memory_write_data = result;
 
   // Last-record and contribution registers
-  always_ff @(posedge clk) begin
-    if (update_last) begin
-      last_record[word] <= result;
-    end
-  end
+  // A word loads only in its step of a command (5 to 6% of the workload's cycles), so each
+  // word has its own clock gates.
+  for (genvar index = 0; index < 2; index++) begin : g_word
+    logic        last_clock;
+    logic        contribution_clock;
+    logic        word_here;
+    logic [63:0] last_word;
+    logic [63:0] contribution_word;
 
-  always_ff @(posedge clk) begin
-    if (load_run) begin
-      contribution <= run_words;
-    end else if (load_contribution) begin
-      contribution[word] <= result;
+    assign word_here = word == 1'(index);
+
+    ocu_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (update_last && word_here),
+      .test_enable (test_enable),
+      .gated_clk   (last_clock)
+    );
+
+    ocu_clock_gate u_contribution_gate (
+      .clk         (clk),
+      .enable      (load_run || (load_contribution && word_here)),
+      .test_enable (test_enable),
+      .gated_clk   (contribution_clock)
+    );
+
+    always_ff @(posedge last_clock) begin
+      last_word <= result;
     end
+
+    always_ff @(posedge contribution_clock) begin
+      contribution_word <= load_run ? run_words[64 * index +: 64] : result;
+    end
+
+    assign last_record[index] = last_word;
+    assign contribution[index] = contribution_word;
   end
 
   // Low fields for the pixel limit test (the pixel count in slice 0)

@@ -74,6 +74,7 @@ module ocu_scorer
   ocu_scorer_close_queue u_close_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .push         (close_push),
     .push_summary (close_summary),
     .push_label   (close_label),
@@ -96,12 +97,19 @@ module ocu_scorer
   logic [7:0]  frame_flags;
   logic        summary_waiting;
 
-  always_ff @(posedge clk) begin
-    if (close_push && close_summary) begin
-      frame_dropped <= summary_dropped;
-      frame_lines <= summary_lines;
-      frame_flags <= summary_flags;
-    end
+  logic summary_clock;
+
+  ocu_clock_gate u_gate_summary (
+    .clk         (clk),
+    .enable      (close_push && close_summary),
+    .test_enable (test_enable),
+    .gated_clk   (summary_clock)
+  );
+
+  always_ff @(posedge summary_clock) begin
+    frame_dropped <= summary_dropped;
+    frame_lines <= summary_lines;
+    frame_flags <= summary_flags;
   end
 
   // Feature buffer
@@ -365,6 +373,22 @@ module ocu_scorer
     end
   end
 
+  // Datapath clocks
+  // The lanes, sums and bias products carry data only while an object is scored (44% of the
+  // workload's cycles), and every result is taken before the state leaves SCORE, so their
+  // clocks stop outside it.
+  logic scoring;
+  logic sums_clock;
+
+  assign scoring = (state == SCORE);
+
+  ocu_clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (scoring),
+    .test_enable (test_enable),
+    .gated_clk   (sums_clock)
+  );
+
   // Lane inputs and their tags
   logic signed [15:0] lane_weight [LANES];
   logic        [27:0] lane_feature [LANES];
@@ -379,13 +403,21 @@ module ocu_scorer
     logic [4:0] feature_index;
     logic [3:0] grade_index;
     logic [2:0] value_index;
+    logic       lane_clock;
+
+    ocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (scoring),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clock)
+    );
 
     assign lane_index = base_feature + 5'(l);
     assign feature_index = (lane_index >= 5'(FEATURES)) ? lane_index - 5'(FEATURES) : lane_index;
     assign grade_index = (lane_index >= 5'(FEATURES)) ? base_grade + 4'd1 : base_grade;
     assign value_index = 3'(issue_offset) + 3'(l);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clock) begin
       lane_weight[l] <= window[16 * value_index +: 16];
       lane_feature[l] <= feature_table[feature_index];
       tag_last[0][l] <= (feature_index == 5'(FEATURES - 1));
@@ -401,7 +433,7 @@ module ocu_scorer
     end
 
     ocu_mac_lane u_lane (
-      .clk     (clk),
+      .clk     (lane_clock),
       .weight  (lane_weight[l]),
       .feature (lane_feature[l]),
       .product (lane_product[l])
@@ -464,7 +496,7 @@ module ocu_scorer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clock) begin
     sum_current <= lanes_current;
     sum_next <= lanes_next;
     sum_grade <= tag_grade[2][0];
@@ -492,7 +524,7 @@ module ocu_scorer
 
   assign bias_value = bias_grade_next[2] ? bias_high[16 * bias_grade_next[1:0] +: 16] : bias_low[16 * bias_grade_next[1:0] +: 16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clock) begin
     bias_partial_low <= bias_value * $signed({1'b0, pixels[7:0]});
     bias_partial_high <= bias_value * $signed({1'b0, pixels[15:8]});
     bias_stage_grade <= bias_grade_next;
@@ -519,6 +551,9 @@ module ocu_scorer
     end else if (sum_valid && sum_has_next) begin
       bias_grade_next <= 4'(sum_grade) + 4'd2;
     end
+  end
+
+  always_ff @(posedge sums_clock) begin
     if (sum_valid) begin
       running <= sum_has_next ? ACC_BITS'(bias_product) + ACC_BITS'(sum_next) : running_total;
       if (sum_ends) begin
@@ -542,7 +577,7 @@ module ocu_scorer
   logic                       final_waiting;
   logic [2:0]                 winner;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clock) begin
     if (score_valid && score_grade != 3'(GRADES - 1)) begin
       if (score_grade == 3'd0 || score > best) begin
         best <= score;

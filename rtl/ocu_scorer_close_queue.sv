@@ -4,6 +4,7 @@ module ocu_scorer_close_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  push,
   input  logic                  push_summary,
@@ -28,12 +29,30 @@ module ocu_scorer_close_queue
   logic [INDEX_BITS-1:0]        read_index;
   logic [INDEX_BITS:0]          count;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_summary[write_index] <= push_summary;
-      entry_label[write_index] <= push_label;
-      entry_line[write_index] <= push_line;
+  // An entry loads once per closed object (under 0.1% of the workload's cycles), so each
+  // entry has its own clock gate.
+  for (genvar index = 0; index < CLOSE_QUEUE_DEPTH; index++) begin : g_entry
+    logic                  entry_clock;
+    logic                  stored_summary;
+    logic [LABEL_BITS-1:0] stored_label;
+    logic [LINE_BITS-1:0]  stored_line;
+
+    ocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_BITS'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_summary <= push_summary;
+      stored_label <= push_label;
+      stored_line <= push_line;
     end
+
+    assign entry_summary[index] = stored_summary;
+    assign entry_label[index] = stored_label;
+    assign entry_line[index] = stored_line;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

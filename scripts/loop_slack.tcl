@@ -8,8 +8,8 @@ source [file join [file dirname [info script]] load_timing.tcl]
 # A pattern with a slash names pins, else registers.
 set path_groups {
     item7_loop
-    {u_back.u_record.g_slice*.u_slice.capture* u_back.u_record.g_slice*.u_slice.last_record*}
-    {u_back.u_record.u_rec*.u_macro/A_DIN* u_back.u_record.g_slice*.u_slice.last_record*}
+    {u_back.u_record.g_slice*.u_slice.capture* u_back.u_record.g_slice*.u_slice.g_word*.last_word*}
+    {u_back.u_record.u_rec*.u_macro/A_DIN* u_back.u_record.g_slice*.u_slice.g_word*.last_word*}
     run_acc
     {}
     {u_front.u_run_acc.* u_front.u_pixel.group_valid* u_front.u_pixel.group_start*}
