@@ -89,6 +89,19 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 		-j $(THREADS) $(SIM_SOURCES) > $(SIM_DIR)/bench/build.log 2>&1 || { tail -20 $(SIM_DIR)/bench/build.log; exit 1; }
 	@$(BENCH_RUNS) | { $(call CHECK_RUNS,$(SIM_DIR)/bench/obj/V$(BENCH_TOP),bench); }
 
+# Load counts of every clock gate and of the ungated register groups, from the workload run
+LOADS_DIR = $(SIM_DIR)/loads
+LOADS_LOG = $(LOADS_DIR)/workload.log
+
+$(LOADS_LOG): $(RTL_FILES) $(BENCH_FILES) scripts/gate_duty.sv
+	rm -rf $(LOADS_DIR)
+	mkdir -p $(LOADS_DIR)
+	$(SIM) verilate --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(LOADS_DIR)/obj \
+		-j $(THREADS) $(SIM_SOURCES) scripts/gate_duty.sv > $(LOADS_DIR)/build.log 2>&1 || { tail -20 $(LOADS_DIR)/build.log; exit 1; }
+	$(LOADS_DIR)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(PERIOD_NS) > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^BENCH PASS' $@.tmp || { echo "the workload run did not pass"; exit 1; }
+	mv $@.tmp $@
+
 # Four-state runs, on the RTL or on NETLIST with the kit's cell models
 sim-poppy: $(RTL_FILES) $(BENCH_FILES) $(NETLIST)
 	@test -n "$(BENCH_TOP)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
