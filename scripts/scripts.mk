@@ -1,4 +1,5 @@
-# Project checks: scan shift, four-state reset, loop slack, clock tree and SRAM clock figures
+# Project checks: scan shift, four-state reset, loop slack, clock tree and SRAM clock figures,
+# and the clock-gating table
 
 SCRIPTS_BUILD = build/scripts
 CHECK_TIMEOUT ?= 600
@@ -6,7 +7,7 @@ CHECK_TIMEOUT ?= 600
 # The simulator command for one bench top comes from the tools' include.
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
-.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report test-scripts
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report test-scripts power-table
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -141,3 +142,18 @@ test-scripts:
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Clock-gating table
+# The base is the release 1.0 layout and the per-instance power table of its sign-off run, both
+# from a build of that release. The load fractions come from the current RTL's workload run.
+POWER_BASE_DB ?= build/base/final.odb
+POWER_BASE_TABLE ?= build/base/instances.tsv
+POWER_OUT ?= $(SCRIPTS_BUILD)/power
+
+power-table: $(LOADS_LOG)
+	$(if $(PNR),,$(error PNR is not set: the tools' make include defines it))
+	@mkdir -p $(POWER_OUT)
+	SINKS_DB=$(POWER_BASE_DB) SINKS_OUT=$(POWER_OUT)/sinks.tsv timeout $(CHECK_TIMEOUT) $(PNR) scripts/clock_sinks.tcl \
+	    > $(POWER_OUT)/sinks.log 2>&1; grep -h '^CLOCK_SINKS' $(POWER_OUT)/sinks.log; grep -q '^CLOCK_SINKS PASS' $(POWER_OUT)/sinks.log
+	$(PYTHON) scripts/power_table.py --power $(POWER_BASE_TABLE) --sinks $(POWER_OUT)/sinks.tsv --loads $(LOADS_LOG) \
+	    --out runs/clock-gating-table.rst
