@@ -54,9 +54,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$lead_options
 
 # SRAMs on the register tree
-# Each SRAM joins the net that feeds the leaf buffer nearest its clock pin, one level above the
-# registers. It is then clocked a buffer earlier than they are, which its read path (6.8 ns at the
-# slow corner) needs more than the write path does.
+# Each SRAM joins an ungated net of the register tree that has room for one more load. Of those
+# whose arrival at the slow corner lies within sram_clock_window of the registers' mean, the
+# nearest is taken, looking farther out only where none lies near, so that the SRAM is clocked a little ahead of its registers, as its read path
+# (6.8 ns at the slow corner) needs more than its write path does. With clock gates in the tree,
+# the net above the nearest leaf buffer can be far earlier than that.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -76,78 +78,98 @@ proc net_loads {net} {
     return $loads
 }
 
-# A feed must reach the clock port through tree buffers alone. A net behind a clock gate would
-# stop the SRAM's clock whenever the gate is off.
-proc ungated {net} {
-    for {set depth 0} {$depth < 100} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            return 1
-        }
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
-            return 0
-        }
-        set net NULL
-        foreach input [[$driver getInst] getITerms] {
-            if {[$input isInputSignal]} {
-                set net [$input getNet]
-            }
-        }
-        if {$net eq "NULL"} {
-            return 0
-        }
+# Arrival midway between the early and late values, which takes the OCV derates back out
+proc clock_arrival {scene pin} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text match early late]} {
+        error "clock: no rising clock arrival at [get_full_name $pin]"
     }
-    return 0
+    return [expr {($early + $late) / 2.0}]
 }
 
-set feeds {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
-        continue
+if {$sram_clock_lead eq ""} {
+    set ::clock_tree_built 1
+    read_all_constraints
+    estimate_parasitics -placement
+
+    # Nets reached from the clock port through tree buffers alone
+    set feeds {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets [[$block findBTerm [get_full_name $source]] getNet]
+        }
     }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![sta::is_clock [sta::find_pin [$iterm getName]]]} {
-            continue
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [net_loads $net] < $clock_cluster_size} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set arrival [clock_arrival func_slow [sta::find_pin [$driver getName]]]
+            lappend feeds [list $net $driver_x $driver_y $arrival]
         }
-        set leaf [net_driver [$iterm getNet]]
-        if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getType] ne "CORE"} {
-            continue
-        }
-        # Clock gates are no leaf buffers: their other input is the enable.
-        set inputs {}
-        foreach input [[$leaf getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend inputs [$input getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
             }
         }
-        if {[llength $inputs] == 1 && [ungated [lindex $inputs 0]]} {
-            lassign [$leaf getAvgXY] found leaf_x leaf_y
-            dict set feeds [[$leaf getInst] getName] [list [lindex $inputs 0] $leaf_x $leaf_y]
+    }
+
+    # Mean register arrival, from every 16th register
+    set sampled {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match *gcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[incr count] % 16 == 0} {
+            lappend sampled [clock_arrival func_slow [sta::find_pin [$clock_pin getName]]]
         }
     }
-}
-if {$sram_clock_lead eq ""} {
+    set register_mean [expr {[tcl::mathop::+ {*}$sampled] / double([llength $sampled])}]
+    lassign $sram_clock_window window_low window_high
+    puts [format "clock: register mean arrival %.3f ns at the slow corner, from %d registers; %d feed nets" \
+        $register_mean [llength $sampled] [llength $feeds]]
+
     foreach iterm $sram_clocks {
         lassign [$iterm getAvgXY] found x y
         set best {}
-        set best_distance {}
-        dict for {name feed} $feeds {
-            lassign $feed net leaf_x leaf_y
-            if {[net_loads $net] >= $clock_cluster_size} {
-                continue
+        set best_key {}
+        foreach radius $sram_feed_radii {
+            foreach feed $feeds {
+                lassign $feed net driver_x driver_y arrival
+                set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+                if {$distance > $radius || [net_loads $net] >= $clock_cluster_size} {
+                    continue
+                }
+                set offset [expr {$arrival - $register_mean}]
+                set miss [expr {$offset < $window_low ? $window_low - $offset : ($offset > $window_high ? $offset - $window_high : 0.0)}]
+                if {$best_key eq "" || $miss < [lindex $best_key 0] || ($miss == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+                    set best [list $net $offset $distance]
+                    set best_key [list $miss $distance]
+                }
             }
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            if {$best_key ne "" && [lindex $best_key 0] == 0.0} {
+                break
             }
         }
         if {$best eq ""} {
             error "clock: no feed net with room for [[$iterm getInst] getName]"
         }
-        $iterm connect $best
-        puts [format "clock: %s on %s, %.1f um from its leaf buffer" [$iterm getName] [$best getName] \
-            [expr {$best_distance / double($dbu)}]]
+        lassign $best net offset distance
+        $iterm connect $net
+        puts [format "clock: %s on %s, %.3f ns from the register mean, %.1f um from its driver" \
+            [$iterm getName] [$net getName] $offset $distance]
     }
 } else {
     foreach {mode sdc} $timing_modes {

@@ -140,9 +140,14 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennan
 set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-# Empty: the SRAMs hang on the feed of the nearest leaf buffer. A time in ns: they are sinks of
-# the tree, clocked that much ahead of the registers.
+# Empty: the SRAMs hang on a net of the register tree, chosen by its arrival. A time in ns: they
+# are sinks of the tree, clocked that much ahead of the registers.
 set sram_clock_lead ""
+# Arrival of an SRAM's clock against the registers' mean at the slow corner, in ns
+set sram_clock_window {-0.30 -0.15}
+# Distances in um within which a feed net's driver is looked for, nearest first, to keep the
+# SRAM's clock wire and its slew short
+set sram_feed_radii {250 400 100000}
 set setup_margin 0.05
 # Hold into IHP's SRAMs needs about 0.1 ns in hand at the fast corner to survive routing.
 set hold_margin 0.1
