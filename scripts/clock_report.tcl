@@ -1,4 +1,4 @@
-# Clock tree figures and SRAM clock offsets at each corner, and the utilization of the core
+# Clock tree figures, SRAM clock offsets and clock gates at each corner, and the utilization of the core
 
 set check_name "clock report"
 set result_tag CLOCK_REPORT
@@ -256,17 +256,17 @@ set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     fail "no clock port net"
 }
-set pending [list [$clock_port getNet]]
+set pending [list [list [$clock_port getNet] -]]
 set visited [dict create]
 set buffers {}
 set gates {}
 while {[llength $pending] > 0} {
-    set net [lindex $pending end]
+    lassign [lindex $pending end] net net_gate
     set pending [lrange $pending 0 end-1]
     if {[dict exists $visited [$net getName]]} {
         continue
     }
-    dict set visited [$net getName] 1
+    dict set visited [$net getName] $net_gate
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -287,6 +287,7 @@ while {[llength $pending] > 0} {
         if {[llength $outputs] == 0} {
             continue
         }
+        set is_buffer [expr {$inputs == 1 && [llength $outputs] == 1}]
         set loads 0
         foreach output $outputs {
             foreach load [$output getITerms] {
@@ -294,9 +295,9 @@ while {[llength $pending] > 0} {
                     incr loads
                 }
             }
-            lappend pending $output
+            lappend pending [list $output [expr {$is_buffer ? $net_gate : [$inst getName]}]]
         }
-        if {$inputs == 1 && [llength $outputs] == 1} {
+        if {$is_buffer} {
             lappend buffers [list $loads [$inst getName] [[$inst getMaster] getName]]
         } else {
             lappend gates [list $loads [$inst getName] [[$inst getMaster] getName]]
@@ -311,6 +312,87 @@ puts "CLOCK_BUFFERS [llength $buffers] largest fanout $fanout at $name ($master)
 if {[llength $gates] > 0} {
     lassign [lindex [lsort -integer -index 0 -decreasing $gates] 0] gate_fanout gate_name gate_master
     puts "CLOCK_GATES [llength $gates] largest fanout $gate_fanout at $gate_name ($gate_master)"
+}
+
+# Clock gates
+# Each gate is measured from the centre of the registers below it. The registers behind gates and
+# those without are compared by their mean arrival, and the gates' enable checks by their worst
+# slack at each corner.
+set gate_members [dict create]
+set register_gate {}
+foreach pin $sinks register $is_register {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    if {$net eq "NULL" || ![dict exists $visited [$net getName]]} {
+        fail "[get_full_name $pin] is not reached from the clock port"
+    }
+    set owner [dict get $visited [$net getName]]
+    lappend register_gate $owner
+    if {$register && $owner ne "-"} {
+        lassign [$inst getLocation] x y
+        dict lappend gate_members $owner [list $x $y]
+    }
+}
+if {[llength $gates] > 0} {
+    set distances {}
+    foreach entry $gates {
+        set gate_name [lindex $entry 1]
+        if {![dict exists $gate_members $gate_name]} {
+            fail "clock gate $gate_name has no register below it"
+        }
+        set members [dict get $gate_members $gate_name]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        lassign [[[ord::get_db_block] findInst $gate_name] getLocation] gate_x gate_y
+        set distance [expr {(abs($gate_x - $sum_x / [llength $members]) + abs($gate_y - $sum_y / [llength $members])) / double($dbu)}]
+        lappend distances [list $distance $gate_name [llength $members]]
+    }
+    set distances [lsort -real -index 0 $distances]
+    set total 0.0
+    foreach entry $distances {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    lassign [lindex $distances end] far_distance far_gate far_members
+    puts [format "CLOCK_GATES placement mean %.1f um from the centre of their registers, largest %.1f um at %s (%d registers)" \
+        [expr {$total / [llength $distances]}] $far_distance $far_gate $far_members]
+
+    set gate_pins [get_pins -quiet [lmap entry $gates {string cat [lindex $entry 1] /GATE}]]
+    if {[llength $gate_pins] != [llength $gates]} {
+        fail "found [llength $gate_pins] enable pins on [llength $gates] clock gates"
+    }
+    foreach corner $corners {
+        set gated_arrivals {}
+        set ungated_arrivals {}
+        foreach arrival [sink_arrivals $corner $sinks] register $is_register owner $register_gate {
+            if {!$register} {
+                continue
+            }
+            if {$owner eq "-"} {
+                lappend ungated_arrivals $arrival
+            } else {
+                lappend gated_arrivals $arrival
+            }
+        }
+        set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / double([llength $gated_arrivals])}]
+        set ungated_mean [expr {[tcl::mathop::+ {*}$ungated_arrivals] / double([llength $ungated_arrivals])}]
+        set slacks {}
+        foreach side {max min} {
+            with_output_to_variable text [list report_checks -scene $corner -path_delay $side -to $gate_pins -format end]
+            if {![regexp {(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)} $text match slack]} {
+                fail "no enable check of the clock gates at $corner"
+            }
+            lappend slacks $slack
+        }
+        puts [format "CLOCK_GATES %s registers %d gated, mean %.3f, %d ungated, mean %.3f; enable setup %.3f hold %.3f" \
+            $corner [llength $gated_arrivals] $gated_mean [llength $ungated_arrivals] $ungated_mean {*}$slacks]
+        if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0} {
+            fail "negative slack at the clock gates' enables at $corner"
+        }
+    }
 }
 
 # Utilization

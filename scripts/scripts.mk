@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 600
 # The simulator command for one bench top comes from the tools' include.
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
-.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report test-scripts power-table
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift test-scripts power-table
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -84,6 +84,10 @@ CLOCK_LOG ?= $(SCRIPTS_BUILD)/clock_report.log
 clock-report:
 	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF))
 
+# The same report with the shift constraints, for the clock gates' enable checks in that mode
+clock-report-shift:
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF))
+
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
 SCRIPT_TESTS = $(SCRIPTS_BUILD)/tests
@@ -138,6 +142,7 @@ test-scripts:
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
 	$(call expect_failure,clock_sram_open,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_open.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_open/clock.log,no rising clock arrival at .*/A_CLK,clock) \
 	$(call expect_failure,clock_sram_unrouted,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_unrouted.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_unrouted/clock.log,no routed wire,clock) \
+	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
