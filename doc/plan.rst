@@ -522,10 +522,43 @@ synchronizer ``ocu_reset_sync``. With ``scan_mode`` high a library mux in
 that wrapper hands the reset pin straight to every flop, so the tester
 controls it.
 
-Clock gates (``ocu_clock_gate``, one sg13g2_slgcp_1 each) sit on the run
-queue entries, the feature buffer, the coefficient staging registers and
-the bias words. Their test enable is ``scan_en``. The width and belt class
-registers keep the free-running clock.
+Clock gates (``ocu_clock_gate``, one sg13g2_slgcp_1 each) stop the clock
+of every register group that loads in a small share of the cycles. The
+table below gives the 98 gates. A group that loads in most cycles (the
+pass-through stages, the input beat register, the pixel stage) or whose
+enable lies on a bounded loop (the run accumulators) keeps the
+free-running clock, as do the control registers. The power of each group
+and the saving that its gate was predicted to give are in
+``runs/clock-gating-table.rst``.
+
+=================================  =====  ==========================================
+group                              gates  enable
+=================================  =====  ==========================================
+run queue entries                  4      the entry is written
+close queue entries                32     a close is pushed into the entry
+label pool state vectors           16     a request names a label of the slice of
+                                          16, or a line or frame ends
+pending fetch bits                 16     a fetch or a close names a label of the
+                                          slice of 16
+last-record words                  8      the slice updates that word
+contribution words                 8      a command is accepted, or the slice
+                                          loads that word
+input skid entries                 2      a beat is taken into that entry
+scorer lanes, sums, bias products  5      the scorer is in ``SCORE``
+feature buffer words               2      the sequencer loads that word
+coefficient window, bias words     3      the coefficient read for them
+frame summary fields               1      a frame end is pushed
+coefficient staging                1      a configuration beat is applied
+=================================  =====  ==========================================
+
+The test enable of every gate is ``scan_en``, so every gate is open while
+the chains shift. In the capture cycles of launch-off-capture ``scan_en``
+is low, and each gate opens only when the functional logic enables it, as
+in operation. A capture therefore loads a gated group only where its
+enable, computed from the shifted state, is high. The tree is built
+through the gates, and the clock report gives the mean arrival of the
+gated and the ungated registers and the worst slack at the gates' enable
+pins, in both modes.
 
 Every flop is replaced by its scan twin after the floorplan and stitched
 by location after global placement into eight chains of equal length
