@@ -60,3 +60,8 @@ built = "$views/ocu.lef"
 [[rebuilt]]
 committed = "views/ocu_*.lib"
 built = "$views/ocu_*.lib"
+
+# Power at the sustained workload, typical corner: 20% below release 1.0's 56.5 mW
+[[goal]]
+figure = "power_mw"
+max = 45.0
