@@ -334,7 +334,7 @@ cycles after that edge. The requirement allows 160 / ``LANES`` + 11.
 2           90                   91          103
 ==========  ===================  ==========  =====================
 
-The start of scoring cannot be seen at the ports, so we fix the depth from
+The start of scoring cannot be seen at the ports, so the depth is fixed from
 the closing beat of a line to the first coefficient read when the block is
 idle. Counting from the edge at which the closing beat is accepted:
 

@@ -17,7 +17,7 @@ insertion delay, about 0.2 ns of each path's budget goes to the derate on
 the parts of the tree that launch and capture do not share, and setup repair
 only reached 0.06 ns.
 
-We dropped the spacing and let the tree builder place its own buffers. The
+The spacing was dropped, so that the tree builder placed its own buffers. The
 same netlist then gave a tree of 10 levels::
 
     [INFO CTS-0017]     Max level of the clock tree: 10.

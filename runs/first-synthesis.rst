@@ -3,10 +3,10 @@ First synthesis, size and the LANES choice
 ==========================================
 
 The first synthesis of the complete RTL (commit 1d76567, all eight macros,
-every unit) ran at the slow corner with registers kept as written. We then
-synthesized the same RTL at ``LANES`` = 2 and 3 from a copy of the package,
-and ran the testbench at each value to see which ones meet the throughput
-and latency targets.
+every unit) ran at the slow corner with registers kept as written. The
+same RTL was then synthesized at ``LANES`` = 2 and 3 from a copy of the
+package, and the testbench was run at each value to see which ones meet
+the throughput and latency targets.
 
 Cells per unit
 ==============

@@ -3,9 +3,9 @@ Hold recovery
 =============
 
 The frozen layout carried 7,105 hold cells, 6,446 of them from the repair
-at global route with a margin of 0.2 ns (``route-hold.rst``). We timed the
-scan data pins (SCD) of stage 6 of that layout in shift mode at the fast
-corner, after the tree and its own hold repair at 0.1 ns:
+at global route with a margin of 0.2 ns (``route-hold.rst``). The scan
+data pins (SCD) of stage 6 of that layout were timed in shift mode at the
+fast corner, after the tree and its own hold repair at 0.1 ns:
 
 ==================================  ========  ==============  ============
 scan path (Q to SCD)                paths     0.10-0.15 ns    0.15-0.2 ns
@@ -22,7 +22,7 @@ lose the skew between the two leaf nets, up to 0.235 ns over the tree,
 and the chains, stitched by location before the tree existed, changed
 leaf 5,405 times.
 
-We put these fixes into one run:
+These fixes went into one run:
 
 * After the tree is built, each chain is put in order again so that the
   flops of one leaf net follow each other, keeping its members, its head
@@ -64,7 +64,7 @@ setup WNS, func slow    0.560 ns         0.800 ns         0.860 ns
 hold WNS, fast          0.129 ns         0.079 ns         0.080 ns
 ======================  ===============  ===============  ===============
 
-We keep the second run's settings. It removed 6,452 hold cells and 9% of
+The second run's settings are kept. It removed 6,452 hold cells and 9% of
 the placed cells, saved 0.29 mW and gained 0.30 ns of setup slack. Hold
 slack fell from 0.129 to 0.080 ns, because the margins no longer pad ends
 that already meet. The tighter skew bound was dropped: its clock buffers

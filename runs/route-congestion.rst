@@ -24,7 +24,7 @@ netlist it is the west corner of ``u_rec0`` beside the record channel
 (x = 389 to 418 um, y = 1,195 to 1,224 um). More congestion iterations did
 not clear it. The detailed router cleared it every time, with no marker left.
 
-We kept 0.2, 0.2, 0.1 and 0.1 and let the stage pass up to 4 tracks of
+The adjustments 0.2, 0.2, 0.1 and 0.1 were kept, and the stage passes up to 4 tracks of
 overflow (``overflow_limit`` in the settings). Anything more stops stages 7
 and 8.
 

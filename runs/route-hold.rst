@@ -21,8 +21,8 @@ edge. Hold repair at global route had left them at 0.1 ns, and extraction
 found about 0.1 ns less, since the routed wires are shorter than the global
 routes that repair priced.
 
-We raised the margin of the repair at global route to 0.2 ns
-(``route_hold_margin``) and kept 0.1 ns at the tree.
+The margin of the repair at global route was raised to 0.2 ns
+(``route_hold_margin``), and 0.1 ns was kept at the tree.
 
 ==========================  ===========  ===========
 figure (after stage 8)      0.1 ns       0.2 ns

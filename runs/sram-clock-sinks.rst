@@ -21,7 +21,7 @@ paths 0.68 ns of their slack, which they have to spare, and it is the
 kind of drift that the hand-hung scheme cannot rule out.
 
 The tree builder can instead take the SRAM pins as sinks and build a pin
-latency into the tree. We tried that once (``sram_clock_lead`` of
+latency into the tree. That was tried once (``sram_clock_lead`` of
 0.2 ns, the router's option for built-in pin latency), from the same
 placement, with every other setting of that run. The
 SRAMs then came out evenly, 0.19 to 0.23 ns ahead at the slow corner and
@@ -46,7 +46,7 @@ cell area                        1,048,478 um2    1,072,205 um2
 SRAM offset, slow                -0.14 to -0.68   -0.19 to -0.23
 ===============================  ===============  ===============
 
-We keep the SRAMs hung on the register tree. The sinks signed off worse
+The SRAMs stay hung on the register tree. The sinks signed off worse
 on setup, power and area, and the 3.4 mW of extra clock power is 6% of the
 block's budget. The option stays in the flow behind ``sram_clock_lead``,
 which is empty. The 0.68 ns lead of ``u_coef`` is listed as a weakness of
