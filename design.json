@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2"
+      "+test=random2 +seed=2",
+      "+test=pending"
     ],
     "defines": [
       "FUNCTIONAL"

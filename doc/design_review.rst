@@ -282,3 +282,16 @@ layout runs at the RTL freeze (see the README).
        name (see ``tools/README.rst``).
      - ``make eq`` in CI, on the placed netlist
      - passes; names not held
+   * - DR-33
+     - With the pending fetch bits clocked in slices of 16 labels, a fault
+       in a slice's compare (a fetch that clears a bit in the wrong slice,
+       or a close that sets none) broke the rule that an ``INIT`` waits
+       for its label's pending fetch, and no case caught it (two mutants
+       survived).
+     - major
+     - A case allocates all 256 labels, closes labels of every slice at a
+       line end, and allocates them again while their fetches still wait,
+       some after a fetch of the label with the same low four bits.
+     - ``pending``; both faults inserted by hand in each of the 16 slices
+       (32 of 32 caught); mutants check
+     - passes

@@ -760,8 +760,58 @@ def case_random2():
     return case
 
 
+def case_pending():
+    case = Case("pending", 109)
+    margin = 80
+    width = margin + 2 * m.LABELS
+    case.setup("by_class", width, 0, seed=19)
+
+    # Label roles, label i opening at x = margin + 2i
+    waiting = [3, 8, 11] + [16 * index + 8 for index in range(1, 16)] + [255]
+    kept = [0] + [16 * index for index in range(1, 16)]
+    taken = set(waiting + kept)
+    groups = []
+    for label in range(m.LABELS):
+        if label in taken:
+            continue
+        if groups and groups[-1][1] == label - 1:
+            groups[-1][1] = label
+        else:
+            groups.append([label, label])
+    assert all(first < last for first, last in groups)
+
+    def runs(spans):
+        return [(start, end, case.foreground_class()) for start, end in spans]
+
+    def at(label):
+        return margin + 2 * label
+
+    dots = [(at(label), at(label)) for label in kept]
+    reopened = [(4 * index, 4 * index + 2) for index in range(len(waiting))]
+    assert reopened[-1][1] + 2 < margin
+
+    # Every label opens, then the waiting ones close while the groups fold
+    case.run_line(width, runs([(at(label), at(label)) for label in range(m.LABELS)]))
+    case.run_line(width, runs(dots + [(at(first) + 1, at(last) - 1) for first, last in groups]))
+
+    # The folded labels stay merged through line 2, so its new runs in the margin take exactly
+    # the waiting labels, in the order of their fetches. They come every four pixels, much
+    # faster than the scorer fetches, so from the second or third one on every INIT waits for
+    # its own fetch. Each has three pixels against the single pixel of the closed object, so a
+    # record written before its fetch changes a result. Only the group of label 1 continues.
+    case.run_line(width, runs(dots + [(at(1) + 1, at(2) - 1)] + reopened))
+
+    # The group of label 1 closes one line after the groups of 16k + 1, whose fetches are
+    # still queued, and label 1 is then the first free label for the new run of line 4
+    case.run_line(width, runs(dots))
+    case.run_line(width, runs([(0, 4)]))
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_peak, case_shapes, case_limit, case_overflow, case_config,
-         case_backpressure, case_reset, case_random1, case_random2]
+         case_backpressure, case_reset, case_random1, case_random2,
+         case_pending]
 
 
 # Files
