@@ -53,6 +53,12 @@ if {$sram_clock_lead eq ""} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$lead_options
 
+# Spare flops
+# They are kept from optimization only now, because the tree builder stops on a dont_touch
+# register (ODB-0370).
+set_dont_touch [get_cells spare_*_flop*]
+set_dont_touch [get_nets spare_*_flop_tielo]
+
 # SRAMs on the register tree
 # Each SRAM joins an ungated net of the register tree that has room for one more load. Of those
 # whose arrival at the slow corner lies within sram_clock_window of the registers' mean, the
@@ -125,7 +131,7 @@ if {$sram_clock_lead eq ""} {
     set sampled {}
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
@@ -189,7 +195,7 @@ foreach {plain scan} $scan_twins {
 }
 
 proc is_scan_flop {inst} {
-    return [expr {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0}]
+    return [expr {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0 && ![$inst isDoNotTouch]}]
 }
 
 proc single_output {inst} {
@@ -320,7 +326,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set output [single_output $inst]

@@ -44,6 +44,12 @@ proc load_stage {odb} {
 
 proc check_unconstrained {} {
     tee -variable report {check_setup -unconstrained_endpoints -no_clock -verbose}
+
+    # Spare flops have their clock pin tied on purpose, and are the only unclocked registers allowed.
+    set spares [regexp -all -line {^\s+spare_\w+_flop/CLK$} $report]
+    if {[regexp {There are (\d+) unclocked register/latch pins\.} $report -> unclocked] && $unclocked == $spares} {
+        regsub {Warning: There are \d+ unclocked register/latch pins\.} $report {} report
+    }
     if {[regexp -nocase {unconstrained|unclocked|no clock} $report]} {
         error "constraints: unconstrained or unclocked endpoints"
     }

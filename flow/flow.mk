@@ -17,7 +17,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	@rm -f $@ $(basename $@).def $(basename $@).v
 	$(FLOW_ENV) $(PNR) $< > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
-	@grep -h '^outline:\|^scan:\|^worst setup\|^timing at\|^route:\|^clock:\|^eco:' $(basename $@).log || true
+	@grep -h '^outline:\|^scan:\|^spares:\|^worst setup\|^timing at\|^route:\|^clock:\|^eco:' $(basename $@).log || true
 endef
 
 $(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)

@@ -317,7 +317,7 @@ def check_chains(layout, settings, faults, figures):
     in_port = settings.get("scan_in_port", "scan_in")
     out_port = settings.get("scan_out_port", "scan_out")
     components = layout["components"]
-    flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    flops = {name for name, c in components.items() if c["master"] in scan_masters and not name.startswith("spare_")}
     if not flops:
         faults.append("scan: no scan flops")
         return

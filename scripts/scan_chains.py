@@ -173,7 +173,7 @@ def trace(path):
         aliases.setdefault(source, []).append(target)
 
     scan_flops = {name for name, (master, pins) in instances.items()
-                  if SCAN_DATA_PIN in pins and SCAN_ENABLE_PIN in pins and "CLK" in pins}
+                  if SCAN_DATA_PIN in pins and SCAN_ENABLE_PIN in pins and "CLK" in pins and not name.startswith("spare_")}
     if len(scan_flops) < CHAINS:
         raise ScanError(f"{path}: only {len(scan_flops)} scan flops")
 
