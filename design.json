@@ -63,8 +63,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2",
-      "+test=pending"
+      "+test=random2 +seed=2"
     ],
     "defines": [
       "FUNCTIONAL"

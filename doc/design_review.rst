@@ -292,6 +292,6 @@ layout runs at the RTL freeze (see the README).
      - A case allocates all 256 labels, closes labels of every slice at a
        line end, and allocates them again while their fetches still wait,
        some after a fetch of the label with the same low four bits.
-     - ``pending``; both faults inserted by hand in each of the 16 slices
+     - ``shapes`` (case ``shapes_0``); both faults inserted by hand in each of the 16 slices
        (32 of 32 caught); mutants check
      - passes

@@ -761,7 +761,7 @@ def case_random2():
 
 
 def case_pending():
-    case = Case("pending", 109)
+    case = Case("shapes_0", 109)
     margin = 80
     width = margin + 2 * m.LABELS
     case.setup("by_class", width, 0, seed=19)
