@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] scenes.tcl]
 set ::clock_tree_built 1
 load_scenes $build_dir/7_global_route.odb
 
-# Fill
-# Fill goes in before routing, so that the router sees it.
+# Decap and fill
+# Both go in before routing, so that the router sees them.
+analyze_power_grid -net $supply_net
+insert_decap -target_cap $decap_target -cells $decap_cells -net $supply_net
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

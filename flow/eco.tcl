@@ -24,7 +24,12 @@ set before [cell_masters]
 # Repair
 # Only the ends that miss are repaired: the margins here are small, because the parasitics are
 # the extracted ones that sign-off also reads.
-remove_fillers
+# remove_fillers would take the decap cells too, since they are spacers in the LEF.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -168,7 +168,11 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
 # Detailed route and fill
-# No decap cells, because IHP's decap cells break rule M1.b next to some cells.
+# Decap goes where the IR drop is largest, up to the block's switched capacitance (56.5 mW of
+# release 1.0 at 1.2 V and 120 MHz is 327 pF). The values are each cell's capacitance in pF,
+# from ngspice at 1.2 V (runs/decap-m1b.rst).
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 327.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
 set route_iterations 64
 set route_seed 0
