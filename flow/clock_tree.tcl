@@ -57,7 +57,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # They are kept from optimization only now, because the tree builder stops on a dont_touch
 # register (ODB-0370).
 set_dont_touch [get_cells spare_*_flop*]
-set_dont_touch [get_nets spare_*_flop_tielo]
+set_dont_touch [get_nets spare_*_flop_tielo_net]
 
 # SRAMs on the register tree
 # Each SRAM joins an ungated net of the register tree that has room for one more load. Of those

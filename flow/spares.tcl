@@ -152,7 +152,7 @@ foreach {unit x y} $sites {
 
     set nets {}
     foreach {kind pin} $tie_outputs {
-        dict set nets $kind [odb::dbNet_create $block ${prefix}_$kind]
+        dict set nets $kind [odb::dbNet_create $block ${prefix}_${kind}_net]
     }
     set row_x [list $x $x]
     foreach {kind master_name row inputs} $spare_kinds {
@@ -177,7 +177,7 @@ foreach {unit x y} $sites {
             dict incr master_counts $master_name
         }
     }
-    lappend tie_nets ${prefix}_tiehi ${prefix}_tielo
+    lappend tie_nets ${prefix}_tiehi_net ${prefix}_tielo_net
 }
 
 # Keep from optimization
