@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 600
 # The simulator command for one bench top comes from the tools' include.
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
-.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift test-scripts power-table
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift test-scripts power-table spare-table
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -162,3 +162,7 @@ power-table: $(LOADS_LOG)
 	    > $(POWER_OUT)/sinks.log 2>&1; grep -h '^CLOCK_SINKS' $(POWER_OUT)/sinks.log; grep -q '^CLOCK_SINKS PASS' $(POWER_OUT)/sinks.log
 	$(PYTHON) scripts/power_table.py --power $(POWER_BASE_TABLE) --sinks $(POWER_OUT)/sinks.tsv --loads $(LOADS_LOG) \
 	    --out runs/clock-gating-table.rst
+
+# Spare cell table of the specification, from the final layout
+spare-table: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/spare_table.py $(FLOW_BUILD)/final.def --out doc/spare_cells.rst
