@@ -19,8 +19,18 @@ proc is_macro {cell} {
 # Clock gates drive the clock themselves, so they belong to the tree and not to its sinks.
 set sinks {}
 set macro_sinks 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
+
+    # Spare flops have their clock pin tied, and no other register may lack the clock.
+    if {![sta::is_clock $pin]} {
+        if {[string match spare_* [get_full_name $cell]]} {
+            incr spare_flops
+            continue
+        }
+        fail "[get_full_name $pin] is not on the clock"
+    }
     set drives_clock 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} {
@@ -38,7 +48,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {[llength $sinks] == 0 || $macro_sinks == 0} {
     fail "found [llength $sinks] clock sinks, $macro_sinks of them macros"
 }
-puts "CLOCK_SINKS [llength $sinks] macros $macro_sinks"
+puts "CLOCK_SINKS [llength $sinks] macros $macro_sinks, $spare_flops spare flops left out"
 
 # Arrival at a clock pin is taken midway between the early and late values, which takes the OCV
 # derates back out. A pin off the clock network is refused, because a data net's arrival is

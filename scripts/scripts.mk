@@ -140,7 +140,7 @@ test-scripts:
 	$(call expect_failure,loop_spef,loop-slack LOOP_SPEF=tests/scripts/partial.spef LOOP_LOG=$(SCRIPT_TESTS)/loop_spef/loop.log,without parasitics,loop) \
 	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
-	$(call expect_failure,clock_sram_open,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_open.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_open/clock.log,no rising clock arrival at .*/A_CLK,clock) \
+	$(call expect_failure,clock_sram_open,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_open.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_open/clock.log,A_CLK is not on the clock,clock) \
 	$(call expect_failure,clock_sram_unrouted,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_unrouted.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_unrouted/clock.log,no routed wire,clock) \
 	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
