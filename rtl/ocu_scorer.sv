@@ -403,7 +403,11 @@ module ocu_scorer
     logic [4:0] feature_index;
     logic [3:0] grade_index;
     logic [2:0] value_index;
-    logic       lane_clock;
+    logic               lane_clock;
+    logic signed [15:0] weight_q;
+    logic        [27:0] feature_q;
+    logic               last_q;
+    logic        [2:0]  grade_q;
 
     ocu_clock_gate u_gate (
       .clk         (clk),
@@ -417,12 +421,18 @@ module ocu_scorer
     assign grade_index = (lane_index >= 5'(FEATURES)) ? base_grade + 4'd1 : base_grade;
     assign value_index = 3'(issue_offset) + 3'(l);
 
+    // Lane registers of their own, since the other tag stages run on the free clock
     always_ff @(posedge lane_clock) begin
-      lane_weight[l] <= window[16 * value_index +: 16];
-      lane_feature[l] <= feature_table[feature_index];
-      tag_last[0][l] <= (feature_index == 5'(FEATURES - 1));
-      tag_grade[0][l] <= grade_index[2:0];
+      weight_q <= window[16 * value_index +: 16];
+      feature_q <= feature_table[feature_index];
+      last_q <= (feature_index == 5'(FEATURES - 1));
+      grade_q <= grade_index[2:0];
     end
+
+    assign lane_weight[l] = weight_q;
+    assign lane_feature[l] = feature_q;
+    assign tag_last[0][l] = last_q;
+    assign tag_grade[0][l] = grade_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
