@@ -190,8 +190,9 @@ switch $step {
             if {$pin eq ""} {
                 fail "unread line of the annotation report: $line"
             }
+            # An output left open (a spare cell's) has no net at all.
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
                 incr loaded
             }
         }
