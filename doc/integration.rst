@@ -7,9 +7,9 @@ single clock (``clk``, 120 MHz), eight SRAM macros inside and its signal
 pins on Metal3 and Metal4. This page gives what the chip needs to place
 it, feed it, route to it and time it. The port functions are in "OCU
 interface" and the design in the specification. Unless a line names
-another run, every figure here comes from the layout of the release build
-(``runs/release.rst``). The typical-corner clock figures come from the
-clock report run on that same layout after the release.
+another run, every figure here comes from the layout of the release 1.1
+build (``runs/release-1.1.rst``), and the clock figures from the clock
+report on that layout.
 
 Outline
 =======
@@ -83,19 +83,19 @@ TopMetal1 already.
 Clock
 =====
 
-``clk`` enters on the north edge and drives one buffered tree. The
-insertion delay below is from the ``clk`` pin to the clock pins of the
-registers and SRAMs, on extracted parasitics, with the OCV derates taken
-back out, as the clock report gives it. The SRAMs are clocked 0.18 to
-0.25 ns ahead of their registers at the slow corner, on purpose, and the
-coefficient memory 0.70 ns ahead.
+``clk`` enters on the north edge and drives one buffered tree, which
+runs through 98 clock gates. The insertion delay below is from the
+``clk`` pin to the clock pins of the registers and SRAMs, on extracted
+parasitics, with the OCV derates taken back out, as the clock report
+gives it. The SRAMs are clocked 0.15 to 0.30 ns ahead of their registers
+at the slow corner, on purpose.
 
 ======================  ===============  =================
 corner                  mean insertion   register spread
 ======================  ===============  =================
-slow, 1.08 V, 125 C     1.548 ns         0.198 ns
-typical, 1.20 V, 25 C   1.010 ns         0.121 ns
-fast, 1.32 V, -40 C     0.699 ns         0.078 ns
+slow, 1.08 V, 125 C     1.746 ns         0.286 ns
+typical, 1.20 V, 25 C   1.149 ns         0.160 ns
+fast, 1.32 V, -40 C     0.803 ns         0.100 ns
 ======================  ===============  =================
 
 The chip's tree must deliver ``clk`` to the block's pin this much earlier
@@ -147,9 +147,10 @@ shows on the routed netlist.
 Scan
 ====
 
-Every flop is in one of eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-of 1,158 flops (chains 0 to 3) and 1,157 flops (chains 4 to 7), 9,260 in
-all. The SRAMs are not in the chains. Test is launch-off-capture:
+Every functional flop is in one of eight chains, ``scan_in[i]`` to
+``scan_out[i]``, of 1,158 flops (chains 0 to 3) and 1,157 flops (chains
+4 to 7), 9,260 in all. The SRAMs and the 56 spare flops are not in the
+chains. Every clock gate is open while ``scan_en`` is high. Test is launch-off-capture:
 ``scan_en`` high shifts the chains at 25 MHz, and the capture cycles run
 at speed with ``scan_en`` low. ``scan_mode`` high hands ``rst_n`` straight
 to every flop, bypassing the synchronizer, so that the tester controls the
@@ -161,14 +162,26 @@ IR drop and power
 =================
 
 The specification allows 3% static drop on each rail from the chip's pads
-to the cells. At the workload the block's own grid drops 0.063% (0.75 mV)
-from ideal supplies at its TopMetal1 pins, so 2.94% is left to the chip's grid,
-bumps and package. The figure covers the block's grid only and assumes
-that every TopMetal1 strap is fed.
+to the cells. At the workload the block's own grid drops 0.069% (0.83 mV)
+from ideal supplies at its TopMetal1 pins, so 2.93% is left to the chip's
+grid, bumps and package. The figure covers the block's grid only and
+assumes that every TopMetal1 strap is fed.
 
-The block takes 56.5 mW at the typical corner (1.20 V, 25 C) on the
-sustained workload of the testbench at 120 MHz, 13.0 mW of it in the
-clock tree and 2.2 mW in the SRAMs.
+The block takes 33.6 mW at the typical corner (1.20 V, 25 C) on the
+sustained workload of the testbench at 120 MHz, 7.7 mW of it in the
+clock tree and its gates, 18.2 mW in the flops and 2.2 mW in the
+SRAMs. It holds 327 pF of decoupling cells (8,416 ``sg13g2_decap_8`` and
+1,577 ``sg13g2_decap_4``), sized to the switched capacitance of release
+1.0's 56.5 mW. The chip's own decoupling must cover the rest of the
+charge drawn at each clock edge.
+
+Spare cells
+===========
+
+56 clusters of spare cells (NAND2, NOR2, inverters, a buffer, a 2-input
+mux and a scan flop with reset, with their own tie cells) are spread over
+the block for metal-only changes. The specification lists them with
+their positions.
 
 Views
 =====

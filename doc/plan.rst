@@ -607,8 +607,11 @@ Size and floorplan
 ==================
 
 The first synthesis gave 49,818 logic cells with 9,261 flops at
-``LANES`` = 4, and the placed design holds about 57,000 instances,
-tie cells, port buffers and repair included. The plan's estimate of about
+``LANES`` = 4. The release 1.0 build synthesized 49,948 cells and placed
+60,891, tie cells, port buffers, clock tree and repair included, fill and
+macros left out. The release 1.1 build, whose clock gates take the place
+of the enable multiplexers, synthesized 44,616 cells and placed 56,348,
+the 672 spare cells included and the decap left out. The plan's estimate of about
 31,000 cells counted the logic around the flops too low (the label
 pool's 256 labels of state and search, the four 400-bit run queue
 entries, and the scorer's feature buffer and close queue). ``LANES`` = 2
@@ -661,7 +664,7 @@ Metal5.
 Decoupling cells are placed before detailed routing, where the static
 drop of the grid is largest, up to 327 pF, the block's switched
 capacitance at release 1.0's 56.5 mW (1.2 V, 120 MHz). The layout of
-release 1.1 holds 8,453 ``sg13g2_decap_8`` (35.5 fF each) and 1,503
+release 1.1 holds 8,416 ``sg13g2_decap_8`` (35.5 fF each) and 1,577
 ``sg13g2_decap_4`` (17.9 fF each). The router sees them, and the repair
 stage keeps them. They break no Metal1 rule beside the kit's cells
 (``runs/decap-m1b.rst``).

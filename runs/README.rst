@@ -32,6 +32,8 @@ hold recovery, 0.10    freeze    9           0.80    0      0.08    0/0/0/0    0
 SRAM pins as sinks     freeze    9           0.56    0      0.06    0/0/0/0    0    1,850,208    sram-clock-sinks.rst
 hold recovery, 0.15    freeze    9           0.79    0      0.08    0/0/0/0    0    1,829,152    hold-recovery.rst
 release 1.0            freeze    sign-off    0.86    0      0.08    0/0/0/0    0    1,829,152    release.rst
+clock gates            gated     9           0.71    0      0.08    0/0/0/0    0    1,794,769    power-recovery.rst
+full sign-off 1.1      gated     sign-off    0.72    0      0.07    1/1/0/0    0    1,806,436    power-recovery.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
@@ -41,7 +43,12 @@ went through the whole sign-off (see ``signoff-full.rst``). The
 RTL (commit 72e5442), timed by the sign-off command on extracted
 parasitics, and every check passed there but the first ``record``. The ``release 1.0`` row
 is the clean-clone build of the release commit, timed by the sign-off
-command, and equals the ``hold recovery, 0.15`` layout.
+command, and equals the ``hold recovery, 0.15`` layout. The ``gated`` netlist is that of
+release 1.1, with the clock gates. Its ``clock gates`` row is the first
+layout of it, with the SRAMs on the nets above their nearest leaf buffers
+and without spares or decap. The ``full sign-off 1.1`` row has the SRAMs
+placed by arrival, the spares, the decap and the scorer's lane registers
+of their own, and is the layout of the 1.1 release build.
 
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.
