@@ -34,6 +34,7 @@ hold recovery, 0.15    freeze    9           0.79    0      0.08    0/0/0/0    0
 release 1.0            freeze    sign-off    0.86    0      0.08    0/0/0/0    0    1,829,152    release.rst
 clock gates            gated     9           0.71    0      0.08    0/0/0/0    0    1,794,769    power-recovery.rst
 full sign-off 1.1      gated     sign-off    0.72    0      0.07    1/1/0/0    0    1,806,436    power-recovery.rst
+release 1.1            gated     sign-off    0.72    0      0.07    1/1/0/0    0    1,806,436    release-1.1.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
@@ -48,7 +49,8 @@ release 1.1, with the clock gates. Its ``clock gates`` row is the first
 layout of it, with the SRAMs on the nets above their nearest leaf buffers
 and without spares or decap. The ``full sign-off 1.1`` row has the SRAMs
 placed by arrival, the spares, the decap and the scorer's lane registers
-of their own, and is the layout of the 1.1 release build.
+of their own. The ``release 1.1`` row is the clean-clone build of commit
+913776d and equals it.
 
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.
