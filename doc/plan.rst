@@ -555,10 +555,15 @@ The test enable of every gate is ``scan_en``, so every gate is open while
 the chains shift. In the capture cycles of launch-off-capture ``scan_en``
 is low, and each gate opens only when the functional logic enables it, as
 in operation. A capture therefore loads a gated group only where its
-enable, computed from the shifted state, is high. The tree is built
-through the gates, and the clock report gives the mean arrival of the
-gated and the ungated registers and the worst slack at the gates' enable
-pins, in both modes.
+enable, computed from the shifted state, is high.
+
+The tree is built through the gates. Every gate must be placed within
+100 um (along x plus y) of the centre of the registers that it clocks,
+because a gate far from its registers lengthens the gated branches and
+spreads the register clock arrival. The clock report gives, in both modes,
+each gate's distance from its registers and their arrival range at the
+slow corner, the mean arrival of the gated and the ungated registers, and
+the worst slack at the gates' enable pins.
 
 Every flop is replaced by its scan twin after the floorplan and stitched
 by location after global placement into eight chains of equal length

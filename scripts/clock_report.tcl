@@ -113,6 +113,9 @@ foreach pin $sinks {
         dict set register_of_instance [get_full_name $cell] $pin
     }
 }
+if {[dict size $register_pins] == 0} {
+    fail "no register among the [llength $sinks] clock sinks"
+}
 
 set sram_rows {}
 foreach sram $srams {
@@ -319,15 +322,17 @@ if {[llength $buffers] == 0} {
 }
 lassign [lindex [lsort -integer -index 0 -decreasing $buffers] 0] fanout name master
 puts "CLOCK_BUFFERS [llength $buffers] largest fanout $fanout at $name ($master)"
-if {[llength $gates] > 0} {
-    lassign [lindex [lsort -integer -index 0 -decreasing $gates] 0] gate_fanout gate_name gate_master
-    puts "CLOCK_GATES [llength $gates] largest fanout $gate_fanout at $gate_name ($gate_master)"
+if {[llength $gates] == 0} {
+    fail "no clock gate found from the clock port"
 }
+lassign [lindex [lsort -integer -index 0 -decreasing $gates] 0] gate_fanout gate_name gate_master
+puts "CLOCK_GATES [llength $gates] largest fanout $gate_fanout at $gate_name ($gate_master)"
 
 # Clock gates
-# Each gate is measured from the centre of the registers below it. The registers behind gates and
-# those without are compared by their mean arrival, and the gates' enable checks by their worst
-# slack at each corner.
+# Each gate is measured from the centre of the registers below it, along x plus y between cell
+# origins. Gates are told apart by instance, not by enable, because a cloned gate shares its
+# enable with the others of its group. The registers behind gates and those without are compared
+# by their mean arrival, and the gates' enable checks by their worst slack at each corner.
 set gate_members [dict create]
 set register_gate {}
 foreach pin $sinks register $is_register {
@@ -339,69 +344,98 @@ foreach pin $sinks register $is_register {
     set owner [dict get $visited [$net getName]]
     lappend register_gate $owner
     if {$register && $owner ne "-"} {
-        lassign [$inst getLocation] x y
-        dict lappend gate_members $owner [list $x $y]
+        dict lappend gate_members $owner [list $pin {*}[$inst getLocation]]
     }
 }
-if {[llength $gates] > 0} {
-    set distances {}
-    foreach entry $gates {
-        set gate_name [lindex $entry 1]
-        if {![dict exists $gate_members $gate_name]} {
-            fail "clock gate $gate_name has no register below it"
-        }
-        set members [dict get $gate_members $gate_name]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $members {
-            set sum_x [expr {$sum_x + [lindex $member 0]}]
-            set sum_y [expr {$sum_y + [lindex $member 1]}]
-        }
-        lassign [[[ord::get_db_block] findInst $gate_name] getLocation] gate_x gate_y
-        set distance [expr {(abs($gate_x - $sum_x / [llength $members]) + abs($gate_y - $sum_y / [llength $members])) / double($dbu)}]
-        lappend distances [list $distance $gate_name [llength $members]]
-    }
-    set distances [lsort -real -index 0 $distances]
-    set total 0.0
-    foreach entry $distances {
-        set total [expr {$total + [lindex $entry 0]}]
-    }
-    lassign [lindex $distances end] far_distance far_gate far_members
-    puts [format "CLOCK_GATES placement mean %.1f um from the centre of their registers, largest %.1f um at %s (%d registers)" \
-        [expr {$total / [llength $distances]}] $far_distance $far_gate $far_members]
 
-    set gate_pins [get_pins -quiet [lmap entry $gates {string cat [lindex $entry 1] /GATE}]]
-    if {[llength $gate_pins] != [llength $gates]} {
-        fail "found [llength $gate_pins] enable pins on [llength $gates] clock gates"
+# Placement and arrival range of each gate's registers
+set gate_corner slow
+set gate_rows {}
+foreach entry [lsort -index 1 $gates] {
+    set gate_name [lindex $entry 1]
+    if {![dict exists $gate_members $gate_name]} {
+        fail "clock gate $gate_name has no register below it"
     }
-    foreach corner $corners {
-        set gated_arrivals {}
-        set ungated_arrivals {}
-        foreach arrival [sink_arrivals $corner $sinks] register $is_register owner $register_gate {
-            if {!$register} {
-                continue
-            }
-            if {$owner eq "-"} {
-                lappend ungated_arrivals $arrival
-            } else {
-                lappend gated_arrivals $arrival
-            }
+    set members [dict get $gate_members $gate_name]
+    set count [llength $members]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        lassign $member pin x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+
+    set radius 0.0
+    set arrivals {}
+    foreach member $members {
+        lassign $member pin x y
+        set radius [expr {max($radius, abs($x - $centre_x) + abs($y - $centre_y))}]
+        lappend arrivals [clock_arrival $gate_corner $pin]
+    }
+    lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
+    set distance [expr {(abs($gate_x - $centre_x) + abs($gate_y - $centre_y)) / double($dbu)}]
+    lappend gate_rows [list $distance $gate_name $count [expr {$radius / $dbu}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set gate_rows [lsort -real -decreasing -index 0 $gate_rows]
+
+puts "CLOCK_GATE distances in um from the centre of the gate's registers, arrivals in ns at $gate_corner"
+set name_width [tcl::mathfunc::max {*}[lmap row $gate_rows {string length [lindex $row 1]}]]
+set gate_format "CLOCK_GATE %-${name_width}s %9s %8s %6s %6s %6s %6s"
+puts [format $gate_format instance registers distance radius min max range]
+set total 0.0
+foreach row $gate_rows {
+    lassign $row distance gate_name count radius earliest latest
+    set total [expr {$total + $distance}]
+    puts [format $gate_format $gate_name $count [format %.1f $distance] [format %.1f $radius] \
+        [format %.3f $earliest] [format %.3f $latest] [format %.3f [expr {$latest - $earliest}]]]
+}
+puts [format "CLOCK_GATES placement mean %.1f um from the centre of their registers" [expr {$total / [llength $gate_rows]}]]
+
+# Distance bound
+set gate_bound [expr {[info exists ::env(CLOCK_GATE_DISTANCE_UM)] ? $::env(CLOCK_GATE_DISTANCE_UM) : ""}]
+if {![string is double -strict $gate_bound] || !($gate_bound > 0 && $gate_bound < Inf)} {
+    fail "CLOCK_GATE_DISTANCE_UM is '$gate_bound', not a distance in um"
+}
+lassign [lindex $gate_rows 0] far_distance far_gate far_count
+puts [format "CLOCK_GATES farthest %s, %.1f um from the centre of its %d registers, bound %s um" \
+    $far_gate $far_distance $far_count $gate_bound]
+
+# Enable checks
+set gate_pins [get_pins -quiet [lmap entry $gates {string cat [lindex $entry 1] /GATE}]]
+if {[llength $gate_pins] != [llength $gates]} {
+    fail "found [llength $gate_pins] enable pins on [llength $gates] clock gates"
+}
+foreach corner $corners {
+    set gated_arrivals {}
+    set ungated_arrivals {}
+    foreach arrival [sink_arrivals $corner $sinks] register $is_register owner $register_gate {
+        if {!$register} {
+            continue
         }
-        set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / double([llength $gated_arrivals])}]
-        set ungated_mean [expr {[tcl::mathop::+ {*}$ungated_arrivals] / double([llength $ungated_arrivals])}]
-        set slacks {}
-        foreach side {max min} {
-            with_output_to_variable text [list report_checks -scene $corner -path_delay $side -to $gate_pins -format end]
-            if {![regexp {(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)} $text match slack]} {
-                fail "no enable check of the clock gates at $corner"
-            }
-            lappend slacks $slack
+        if {$owner eq "-"} {
+            lappend ungated_arrivals $arrival
+        } else {
+            lappend gated_arrivals $arrival
         }
-        puts [format "CLOCK_GATES %s registers %d gated, mean %.3f, %d ungated, mean %.3f; enable setup %.3f hold %.3f" \
-            $corner [llength $gated_arrivals] $gated_mean [llength $ungated_arrivals] $ungated_mean {*}$slacks]
-        if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0} {
-            fail "negative slack at the clock gates' enables at $corner"
+    }
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / double([llength $gated_arrivals])}]
+    set ungated_mean [expr {[tcl::mathop::+ {*}$ungated_arrivals] / double([llength $ungated_arrivals])}]
+    set slacks {}
+    foreach side {max min} {
+        with_output_to_variable text [list report_checks -scene $corner -path_delay $side -to $gate_pins -format end]
+        if {![regexp {(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)} $text match slack]} {
+            fail "no enable check of the clock gates at $corner"
         }
+        lappend slacks $slack
+    }
+    puts [format "CLOCK_GATES %s registers %d gated, mean %.3f, %d ungated, mean %.3f; enable setup %.3f hold %.3f" \
+        $corner [llength $gated_arrivals] $gated_mean [llength $ungated_arrivals] $ungated_mean {*}$slacks]
+    if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0} {
+        fail "negative slack at the clock gates' enables at $corner"
     }
 }
 
@@ -428,5 +462,12 @@ puts [format "UTILIZATION %.3f cells %.0f um2 macros %.0f um2 core %.0f um2" \
 
 if {$fanout > $max_buffer_fanout} {
     fail "a clock buffer drives $fanout loads, over $max_buffer_fanout"
+}
+
+# The bound is judged after every other check, so that a layout that misses it still prints all
+# its figures and stops on any other fault first.
+if {$far_distance > $gate_bound} {
+    fail [format "clock gate %s sits %.1f um from the centre of its registers, over the bound of %s um" \
+        $far_gate $far_distance $gate_bound]
 }
 puts "$result_tag PASS"

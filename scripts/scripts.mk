@@ -81,12 +81,15 @@ CLOCK_SDC ?= $(SDC_FUNC)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_LOG ?= $(SCRIPTS_BUILD)/clock_report.log
 
+# Farthest a clock gate may sit from the centre of its registers, in um
+CLOCK_GATE_DISTANCE_UM ?= 100
+
 clock-report:
-	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF))
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)')
 
 # The same report with the shift constraints, for the clock gates' enable checks in that mode
 clock-report-shift:
-	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF))
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)')
 
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
@@ -105,6 +108,12 @@ expect_failure = if grep -q '$(3)' $(SCRIPT_TESTS)/base_$(4).log; then \
 	    echo "$(1): stopped, but not on '$(3)'"; tail -5 $(SCRIPT_TESTS)/$(1).log; failed=$$((failed + 1)); \
 	fi;
 
+# The routed layout may miss the gate distance bound by itself, so the moved gate is judged
+# against 1000 um in both of its runs. A gate in the far corner of the core lies well beyond that.
+# The moved gate keeps the routed parasitics, because its new wires would fail the enable checks
+# before the bound is reached.
+far_gate_bound = 1000
+
 test-scripts:
 	rm -rf $(SCRIPT_TESTS)
 	mkdir -p $(SCRIPT_TESTS)
@@ -119,12 +128,17 @@ test-scripts:
 	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/sram_$$damage.odb SRAM_DAMAGE=$$damage $(PNR) tests/scripts/sram_clock.tcl \
 	        > $(SCRIPT_TESTS)/sram_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/sram_$${damage}_db.log; exit 1; }; \
 	done
+	for damage in far bypass; do \
+	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/gate_$$damage.odb GATE_DAMAGE=$$damage $(PNR) tests/scripts/clock_gate.tcl \
+	        > $(SCRIPT_TESTS)/gate_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/gate_$${damage}_db.log; exit 1; }; \
+	done
 
 	@$(call base_run,scan,scan-sim SCAN_OUT=$(SCRIPT_TESTS)/scan_base) \
 	$(call base_run,reset_rtl,reset-check-rtl RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
 	$(call base_run,reset_netlist,reset-check-netlist RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
+	$(call base_run,clock_gate,clock-report CLOCK_GATE_DISTANCE_UM=$(far_gate_bound) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_base/clock.log) \
 	true
 
 	@passed=0; failed=0; \
@@ -145,6 +159,9 @@ test-scripts:
 	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
+	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_GATE_DISTANCE_UM=$(far_gate_bound) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock_gate) \
+	$(call expect_failure,clock_gate_bypass,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_bypass.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bypass/clock.log,no clock gate found,clock) \
+	$(call expect_failure,clock_gate_bound,clock-report CLOCK_GATE_DISTANCE_UM=none CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bound/clock.log,not a distance,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
