@@ -132,7 +132,8 @@ shift at 25 MHz.
 
 The block was timed with each input driven by an ``sg13g2_buf_4`` and each
 output loaded with 10 fF. ``rst_n`` is asynchronous and has no budget. Its
-wire inside the block is bounded to 4 ns from the pin to the synchronizer.
+wire inside the block is bounded to 4 ns from the pin to the synchronizer,
+and in shift to 20 ns from the pin to every flop.
 
 Reset
 =====
@@ -198,9 +199,13 @@ view                                   contents
 ``ocu.lef``                            abstract: pins, obstructions on Metal1 to
                                        Metal5 and TopMetal1, antenna gate and
                                        diffusion areas on every signal pin
-``ocu_slow_1p08V_125C.lib``            timing model, slow corner
-``ocu_typ_1p20V_25C.lib``              timing model, typical corner
-``ocu_fast_1p32V_m40C.lib``            timing model, fast corner
+``ocu_slow_1p08V_125C.lib``            timing model, functional mode, slow corner
+``ocu_typ_1p20V_25C.lib``              timing model, functional mode, typical
+                                       corner
+``ocu_fast_1p32V_m40C.lib``            timing model, functional mode, fast corner
+``ocu_shift_slow_1p08V_125C.lib``      timing model, scan shift, slow corner
+``ocu_shift_typ_1p20V_25C.lib``        timing model, scan shift, typical corner
+``ocu_shift_fast_1p32V_m40C.lib``      timing model, scan shift, fast corner
 ``ocu.v``                              routed netlist without fill
 ``ocu_lvs.v``                          routed netlist with supply pins, for LVS
                                        at the top
@@ -209,11 +214,38 @@ view                                   contents
                                        written out
 =====================================  ===========================================
 
-Each timing model was written in a session with only its own corner
-loaded, from the constraints without driving cells, so that no arc counts
-the clock port's driver. The models' port timing agrees with the block's
-own at the same corner within the tolerance of the views read-back
-(``make views-readback``).
+The layout, abstract, netlists and parasitics serve both modes.
+
+Timing models
+-------------
+
+Each corner has two timing models of the cell ``ocu``, one for each mode,
+and both are clocked on ``clk``. The chip times its functional mode with
+``ocu_<corner>.lib`` (library ``ocu_<corner>``) and scan shift with
+``ocu_shift_<corner>.lib`` (library ``ocu_shift_<corner>``). Each model
+was written from the block's constraints of its mode, which set the clock,
+the test inputs and the scan budgets as below.
+
+=========================  ==========================  ==========================
+                           functional models           shift models
+=========================  ==========================  ==========================
+``clk``                    120 MHz (8.333 ns)          25 MHz (40 ns)
+``scan_en``                held low, no arcs           timed, with setup and
+                                                       hold arcs
+``scan_mode``              held low, no arcs           held high, no arcs
+``rst_n``                  recovery at the             recovery at every flop
+                           synchronizer
+scan port budgets          2.08 ns                     10 ns
+=========================  ==========================  ==========================
+
+In shift ``scan_mode`` hands ``rst_n`` straight to every flop, so its arc
+is their recovery check. The bound on the ``rst_n`` wire has no place in
+a model and stays in the hand-off constraints.
+
+Each model was written in a session with only its own corner loaded, from
+its mode's constraints without driving cells. Its port timing agrees with
+the block's own in the same mode and at the same corner within the
+tolerance of the views read-back (``make views-readback``).
 
 Estimates
 =========

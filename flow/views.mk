@@ -5,6 +5,7 @@ VIEWS_SOURCE ?= $(FLOW_BUILD)/final.odb
 VIEWS_FILL_SOURCE ?= $(FLOW_PLATFORM)/fill.json
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/ocu_$(corner).lib)
+VIEWS_SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/ocu_shift_$(corner).lib)
 VIEWS_MODES = func shift
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/ocu_$(mode).sdc)
 VIEWS_SESSION = $(VIEWS_BUILD)/ocu.spef $(VIEWS_BUILD)/ocu.v $(VIEWS_BUILD)/ocu_lvs.v \
@@ -21,7 +22,7 @@ define views_run
 endef
 
 .PHONY: views views-commit
-views: $(VIEWS_BUILD)/ocu.gds $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_SESSION)
+views: $(VIEWS_BUILD)/ocu.gds $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_SDCS) $(VIEWS_SESSION)
 
 # Fill rules
 # TopMetal2 belongs to the chip, so the block gets no fill there. The platform's one shape of
@@ -63,14 +64,22 @@ $(VIEWS_BUILD)/ocu.gds: flow/views_gds.py $(VIEWS_BUILD)/ocu_unfilled.gds $(VIEW
 	$(KLAYOUT_PYTHON) flow/views_gds.py --gds $(VIEWS_BUILD)/ocu_unfilled.gds --def $(VIEWS_BUILD)/ocu_filled.def \
 	    --map $(FLOW_PLATFORM)/sg13g2.map --top ocu --out $@
 
-# Timing models, one session for each corner
-# The constraints leave out the driving cells with OCU_VIEWS=1, since the model would otherwise
-# count the clock port's driver into every arc.
-$(VIEWS_BUILD)/ocu_%.lib: flow/views_timing.tcl flow/views_post.py flow/settings.tcl flow/common.tcl $(SDC_FUNC) \
-	    constraints/ocu_ports.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
-	$(call views_run,flow/views_timing.tcl,$(VIEWS_BUILD)/timing_$*.log,OCU_VIEWS=1 VIEWS_CORNER=$* VIEWS_SDC=$(SDC_FUNC))
+# Timing models, one session for each mode and corner
+# Both modes take their drivers from constraints/ocu_ports.sdc, which leaves them out with
+# OCU_VIEWS=1. A model writer that counts the clock port's driver into every arc would otherwise
+# shift them all, though the present layout tool writes the same models either way.
+VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/views_post.py flow/settings.tcl flow/common.tcl \
+	constraints/ocu_ports.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
+
+$(VIEWS_LIBS): $(VIEWS_BUILD)/ocu_%.lib: $(VIEWS_TIMING_INPUTS) $(SDC_FUNC)
+	$(call views_run,flow/views_timing.tcl,$(VIEWS_BUILD)/timing_$*.log,OCU_VIEWS=1 VIEWS_CORNER=$* VIEWS_SDC=$(SDC_FUNC) VIEWS_LIBRARY=ocu_$*)
 	$(PYTHON) flow/views_post.py lib --source $(VIEWS_BUILD)/written/ocu_$*.lib --out $@ \
 	    --note "Functional mode at $*, on nominal parasitics, since the platform's rules hold one RC model"
+
+$(VIEWS_SHIFT_LIBS): $(VIEWS_BUILD)/ocu_shift_%.lib: $(VIEWS_TIMING_INPUTS) $(SDC_SHIFT)
+	$(call views_run,flow/views_timing.tcl,$(VIEWS_BUILD)/timing_shift_$*.log,OCU_VIEWS=1 VIEWS_CORNER=$* VIEWS_SDC=$(SDC_SHIFT) VIEWS_LIBRARY=ocu_shift_$*)
+	$(PYTHON) flow/views_post.py lib --source $(VIEWS_BUILD)/written/ocu_shift_$*.lib --out $@ \
+	    --note "Scan shift mode at 25 MHz (scan_mode high, scan_en timed) at $*, on nominal parasitics, since the platform's rules hold one RC model"
 
 # Hand-off constraints, one session for each mode, with every value written out
 $(VIEWS_BUILD)/ocu_%.sdc: flow/views_sdc.tcl flow/views_post.py flow/settings.tcl flow/common.tcl constraints/ocu_%.sdc \
@@ -79,8 +88,8 @@ $(VIEWS_BUILD)/ocu_%.sdc: flow/views_sdc.tcl flow/views_post.py flow/settings.tc
 	$(PYTHON) flow/views_post.py sdc --source $(VIEWS_BUILD)/written/ocu_$*.sdc --out $@ \
 	    --note "Mode $* from constraints/ocu_$*.sdc, read on the routed layout with its clock tree"
 
-# The abstract and the timing models are committed, and sign-off holds them equal to a new build.
-views-commit: $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS)
+# The abstract and the timing models of both modes are committed, and sign-off holds them equal to a new build.
+views-commit: $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS)
 	@mkdir -p $(VIEWS_COMMITTED)
 	cp $^ $(VIEWS_COMMITTED)/
 
@@ -104,7 +113,8 @@ READBACK_LIB_DIR ?= $(VIEWS_BUILD)
 READBACK_ARGS = --tech-lef $(VIEWS_KIT_TECH_LEF) --lef $(READBACK_LEF) --gds $(READBACK_GDS) \
 	--netlist $(READBACK_NETLIST) --lvs-netlist $(READBACK_LVS_NETLIST) --spef $(READBACK_SPEF) \
 	--sdc func=$(READBACK_SDC_FUNC) --sdc shift=$(READBACK_SDC_SHIFT) \
-	$(foreach corner,$(VIEWS_CORNERS),--model $(corner)=$(READBACK_LIB_DIR)/ocu_$(corner).lib \
+	$(foreach corner,$(VIEWS_CORNERS),--model func:$(corner)=$(READBACK_LIB_DIR)/ocu_$(corner).lib \
+	    --model shift:$(corner)=$(READBACK_LIB_DIR)/ocu_shift_$(corner).lib \
 	    $(addprefix --kit $(corner)=,$(call views_kit_libs,$(corner)))) \
 	--cell-lef $(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(SRAM_MASTERS),--cell-lef $(VIEWS_KIT)/sg13g2_sram/lef/$(master).lef) \
@@ -130,12 +140,15 @@ views_expect_failure = if grep -q '$(3)' $(VIEWS_TEST)/good.log; then \
 	fi;
 
 .PHONY: views-readback-test
-views-readback-test: $(VIEWS_BUILD)/ocu.gds $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_SESSION)
+views-readback-test: $(VIEWS_BUILD)/ocu.gds $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_SDCS) $(VIEWS_SESSION)
 	rm -rf $(VIEWS_TEST)
-	mkdir -p $(VIEWS_TEST)/lib_figure
+	mkdir -p $(VIEWS_TEST)/lib_figure $(VIEWS_TEST)/shift_figure
 	$(PYTHON) tests/views/make_bad_views.py lib-figure $(VIEWS_BUILD)/ocu_slow_1p08V_125C.lib --name s_axis_tvalid \
 	    --out $(VIEWS_TEST)/lib_figure/ocu_slow_1p08V_125C.lib
-	ln -s $(abspath $(VIEWS_BUILD))/ocu_typ_1p20V_25C.lib $(abspath $(VIEWS_BUILD))/ocu_fast_1p32V_m40C.lib $(VIEWS_TEST)/lib_figure/
+	ln -s $(abspath $(filter-out %/ocu_slow_1p08V_125C.lib,$(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS))) $(VIEWS_TEST)/lib_figure/
+	$(PYTHON) tests/views/make_bad_views.py lib-figure $(VIEWS_BUILD)/ocu_shift_slow_1p08V_125C.lib --name scan_en \
+	    --out $(VIEWS_TEST)/shift_figure/ocu_shift_slow_1p08V_125C.lib
+	ln -s $(abspath $(filter-out %/ocu_shift_slow_1p08V_125C.lib,$(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS))) $(VIEWS_TEST)/shift_figure/
 	$(PYTHON) tests/views/make_bad_views.py sdc-port $(VIEWS_BUILD)/ocu_func.sdc --name m_axis_tuser --out $(VIEWS_TEST)/missing_port.sdc
 	$(PYTHON) tests/views/make_bad_views.py spef-cut $(VIEWS_BUILD)/ocu.spef --out $(VIEWS_TEST)/cut.spef
 	$(PYTHON) tests/views/make_bad_views.py lef-antenna $(VIEWS_BUILD)/ocu.lef --name s_axis_tvalid --out $(VIEWS_TEST)/bare_pin.lef
@@ -143,7 +156,8 @@ views-readback-test: $(VIEWS_BUILD)/ocu.gds $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS)
 
 	@$(call views_readback_case,good,) || { tail -5 $(VIEWS_TEST)/good.log; echo "the read-back fails on the good views"; exit 1; }
 	@passed=0; failed=0; \
-	$(call views_expect_failure,lib_figure,READBACK_LIB_DIR=$(VIEWS_TEST)/lib_figure,setup of s_axis_tvalid) \
+	$(call views_expect_failure,lib_figure,READBACK_LIB_DIR=$(VIEWS_TEST)/lib_figure,func slow_1p08V_125C setup of s_axis_tvalid) \
+	$(call views_expect_failure,shift_figure,READBACK_LIB_DIR=$(VIEWS_TEST)/shift_figure,shift slow_1p08V_125C setup of scan_en) \
 	$(call views_expect_failure,missing_port,READBACK_SDC_FUNC=$(VIEWS_TEST)/missing_port.sdc,sdc_func: 1 warnings) \
 	$(call views_expect_failure,cut_spef,READBACK_SPEF=$(VIEWS_TEST)/cut.spef,loaded nets without parasitics) \
 	$(call views_expect_failure,bare_pin,READBACK_LEF=$(VIEWS_TEST)/bare_pin.lef,without their antenna area) \

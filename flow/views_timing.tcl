@@ -1,4 +1,4 @@
-# Timing model of the routed block at one corner, in a session with that corner alone
+# Timing model of the routed block in one mode at one corner, in a session with that corner alone
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -44,4 +44,5 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ocu_$corner -cell_name ocu $out_dir/written/ocu_$corner.lib
+set library $::env(VIEWS_LIBRARY)
+write_timing_model -library_name $library -cell_name ocu $out_dir/written/$library.lib

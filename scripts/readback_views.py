@@ -1,4 +1,4 @@
-"""Read every hand-off view back in the open tools, and hold the timing models to the block."""
+"""Read every hand-off view back in the open tools, and hold the timing models to the block in their mode."""
 
 import argparse
 import os
@@ -292,8 +292,9 @@ def read_figures(path):
 KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min", "constant"]
 
 
-def compare(corner, block, model):
+def compare(mode, corner, block, model):
     rows = []
+    where = f"{mode} {corner}"
     for kind in KINDS:
         keys = sorted(key for key in set(block) | set(model) if key[1] == kind)
         timed = 0
@@ -302,10 +303,10 @@ def compare(corner, block, model):
         for key in keys:
             ours, theirs = block.get(key), model.get(key)
             if key not in block or key not in model:
-                fail(f"{corner} {kind} of {key[0]}: only one side has the port")
+                fail(f"{where} {kind} of {key[0]}: only one side has the port")
                 continue
             if (ours is None) != (theirs is None):
-                fail(f"{corner} {kind} of {key[0]}: block {ours}, model {theirs}")
+                fail(f"{where} {kind} of {key[0]}: block {ours}, model {theirs}")
                 continue
             if kind == "constant":
                 timed += 1
@@ -318,8 +319,8 @@ def compare(corner, block, model):
             if abs(difference) > abs(worst[0]):
                 worst = (difference, key[0])
             if abs(difference) > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(ours)):
-                fail(f"{corner} {kind} of {key[0]}: model {theirs:.4f} ns, block {ours:.4f} ns")
-        rows.append((corner, kind, timed, lowest, highest, worst[0], worst[1]))
+                fail(f"{where} {kind} of {key[0]}: model {theirs:.4f} ns, block {ours:.4f} ns")
+        rows.append((mode, corner, kind, timed, lowest, highest, worst[0], worst[1]))
     return rows
 
 
@@ -332,7 +333,7 @@ def main():
     parser.add_argument("--lvs-netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", action="append", required=True, help="MODE=PATH")
-    parser.add_argument("--model", action="append", required=True, help="CORNER=PATH")
+    parser.add_argument("--model", action="append", required=True, help="MODE:CORNER=PATH")
     parser.add_argument("--kit", action="append", required=True, help="CORNER=PATH, once for each library")
     parser.add_argument("--cell-lef", action="append", required=True)
     parser.add_argument("--openroad", default="openroad")
@@ -349,11 +350,17 @@ def main():
             [path for paths in list(sdcs.values()) + list(models.values()) + list(kits.values()) for path in paths]:
         if not os.path.isfile(path):
             stop(f"{path} does not exist")
-    if "func" not in sdcs:
-        stop("no --sdc for the func mode, under which the models are compared")
-    if set(models) - set(kits):
-        stop(f"no kit libraries for the corners {sorted(set(models) - set(kits))}")
-    first_corner = list(models)[0]
+    model_keys = {}
+    for name, (path,) in models.items():
+        mode, sep, corner = name.partition(":")
+        if not sep:
+            stop(f"--model '{name}' is not MODE:CORNER")
+        if mode not in sdcs:
+            stop(f"no --sdc for the mode {mode}, under which the model {path} is compared")
+        if corner not in kits:
+            stop(f"no kit libraries for the corner {corner}")
+        model_keys[(mode, corner)] = path
+    first_corner = next(iter(model_keys))[1]
 
     # Abstract and GDS
     ports = netlist_ports(args.netlist)
@@ -369,32 +376,33 @@ def main():
         session(args.sta, "sdc", args.out, f"sdc_{mode}", {"READBACK_LIBS": libs, "READBACK_NETLIST": args.netlist,
                                                            "READBACK_SDC": sdc})
 
-    # Each model against the block at its corner
+    # Each model against the block in its mode and at its corner
     wrapper = os.path.join(args.out, "ocu_model_top.v")
     write_wrapper(args.netlist, wrapper)
     rows = []
-    for corner, (model,) in models.items():
-        block_table = os.path.join(args.out, f"block_{corner}.tsv")
-        model_table = os.path.join(args.out, f"model_{corner}.tsv")
-        block_ok = session(args.sta, "flat", args.out, f"block_{corner}",
+    for (mode, corner), model in model_keys.items():
+        name = f"{mode}_{corner}"
+        block_table = os.path.join(args.out, f"block_{name}.tsv")
+        model_table = os.path.join(args.out, f"model_{name}.tsv")
+        block_ok = session(args.sta, "flat", args.out, f"block_{name}",
                            {"READBACK_LIBS": " ".join(kits[corner]), "READBACK_NETLIST": args.netlist,
-                            "READBACK_SPEF": args.spef, "READBACK_SDC": sdcs["func"][0]}, block_table)
-        model_ok = session(args.sta, "model", args.out, f"model_{corner}",
+                            "READBACK_SPEF": args.spef, "READBACK_SDC": sdcs[mode][0]}, block_table)
+        model_ok = session(args.sta, "model", args.out, f"model_{name}",
                            {"READBACK_LIBS": model, "READBACK_NETLIST": wrapper,
-                            "READBACK_SDC": sdcs["func"][0]}, model_table)
+                            "READBACK_SDC": sdcs[mode][0]}, model_table)
         if block_ok and model_ok:
-            rows.extend(compare(corner, read_figures(block_table), read_figures(model_table)))
+            rows.extend(compare(mode, corner, read_figures(block_table), read_figures(model_table)))
 
     tolerance = f"{TOLERANCE_NS * 1000:.0f} ps or {TOLERANCE_SHARE * 100:.0f}%"
-    print(f"\nmodel against block, func mode, ports at zero delay and transition (tolerance {tolerance})")
-    print(f"{'corner':<18}{'figure':<22}{'ports':>6}{'block from':>12}{'to':>9}{'worst diff':>12}  port")
-    for corner, kind, timed, lowest, highest, worst, port in rows:
+    print(f"\nmodel against block, ports at zero delay and transition (tolerance {tolerance})")
+    print(f"{'mode':<7}{'corner':<18}{'figure':<22}{'ports':>6}{'block from':>12}{'to':>9}{'worst diff':>12}  port")
+    for mode, corner, kind, timed, lowest, highest, worst, port in rows:
         if kind == "constant":
-            print(f"{corner:<18}{'held by case analysis':<22}{timed:>6}")
+            print(f"{mode:<7}{corner:<18}{'held by case analysis':<22}{timed:>6}")
             continue
         low = f"{lowest:.3f}" if lowest is not None else "-"
         high = f"{highest:.3f}" if highest is not None else "-"
-        print(f"{corner:<18}{kind:<22}{timed:>6}{low:>12}{high:>9}{worst * 1000:>10.1f}ps  {port or '-'}")
+        print(f"{mode:<7}{corner:<18}{kind:<22}{timed:>6}{low:>12}{high:>9}{worst * 1000:>10.1f}ps  {port or '-'}")
 
     if failures:
         print(f"VIEWS_READBACK FAIL ({len(failures)} faults)")

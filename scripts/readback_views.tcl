@@ -26,7 +26,7 @@ proc read_libraries {} {
     }
 }
 
-# Port timing under the hand-off constraints of the functional mode, with every port delay at
+# Port timing under the hand-off constraints of one mode, with every port delay at
 # zero and no driving cell, which are the conditions the timing model was written for. The
 # derates stay on both sides, since the model keeps them in its checks and the cell's arcs
 # take them again where it is instantiated. A model has no place for the bound on the reset
