@@ -41,7 +41,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR)
 
 # Continuous integration: the model, the function checks of sign-off with mutants,
-# the flow through placement with its own checks, equivalence and the early sign-off
+# the flow through placement with its own checks, equivalence and the early sign-off.
+# The job with free registers runs on the netlist before the clock gates are copied, since it
+# finds no relation between the registers once they are (tools/README.rst).
 .PHONY: ci test-model signoff-function signoff-early
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -55,7 +57,8 @@ signoff-early: $(FLOW_BUILD)/5_detail_place.odb
 
 ci: test-model signoff-function
 	$(MAKE) detail_place check_floorplan test_floorplan test_flow_traps
-	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v
+	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v EQ_JOBS=paired
+	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/4_scan_stitch.v EQ_JOBS=free EQ_DIR=build/eq-free
 	$(MAKE) signoff-early
 
 # Full sign-off, outside CI: every stage to GDS from the sources, the hand-off views, the sign-off

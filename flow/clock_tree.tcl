@@ -50,8 +50,22 @@ if {$sram_clock_lead eq ""} {
 }
 
 # Tree
+# The clock gates stay where stage 5 put them, beside their registers, since the tree builder
+# otherwise moves them towards the tree, up to 480 um from their registers.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_gates $inst
+    }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$lead_options
+
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # Spare flops
 # They are kept from optimization only now, because the tree builder stops on a dont_touch
@@ -60,11 +74,12 @@ set_dont_touch [get_cells spare_*_flop*]
 set_dont_touch [get_nets spare_*_flop_tielo_net]
 
 # SRAMs on the register tree
-# Each SRAM joins an ungated net of the register tree that has room for one more load. Of those
-# whose arrival at the slow corner lies within sram_clock_window of the registers' mean, the
-# nearest is taken, looking farther out only where none lies near, so that the SRAM is clocked a little ahead of its registers, as its read path
-# (6.8 ns at the slow corner) needs more than its write path does. With clock gates in the tree,
-# the net above the nearest leaf buffer can be far earlier than that.
+# Each SRAM joins an ungated net of the register tree that has room for one more load, through a
+# buffer of its own. Of those nets whose arrival at the slow corner, with the buffer's delay added,
+# lies within sram_clock_window of the registers' mean, the nearest is taken, looking farther out
+# only where none lies near, so that the SRAM is clocked a little ahead of its registers, as its
+# read path (6.8 ns at the slow corner) needs more than its write path does. With clock gates in
+# the tree, the net above the nearest leaf buffer can be far earlier than that.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -147,6 +162,8 @@ if {$sram_clock_lead eq ""} {
     puts [format "clock: register mean arrival %.3f ns at the slow corner, from %d registers; %d feed nets" \
         $register_mean [llength $sampled] [llength $feeds]]
 
+    set sram_count 0
+    set sram_buffers {}
     foreach iterm $sram_clocks {
         lassign [$iterm getAvgXY] found x y
         set best {}
@@ -158,7 +175,8 @@ if {$sram_clock_lead eq ""} {
                 if {$distance > $radius || [net_loads $net] >= $clock_cluster_size} {
                     continue
                 }
-                set offset [expr {$arrival - $register_mean}]
+                lassign $sram_clock_buffer_delay buffer_delay wire_delay
+                set offset [expr {$arrival + $buffer_delay + $wire_delay * $distance - $register_mean}]
                 set miss [expr {$offset < $window_low ? $window_low - $offset : ($offset > $window_high ? $offset - $window_high : 0.0)}]
                 if {$best_key eq "" || $miss < [lindex $best_key 0] || ($miss == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
                     set best [list $net $offset $distance]
@@ -173,9 +191,26 @@ if {$sram_clock_lead eq ""} {
             error "clock: no feed net with room for [[$iterm getInst] getName]"
         }
         lassign $best net offset distance
-        $iterm connect $net
-        puts [format "clock: %s on %s, %.3f ns from the register mean, %.1f um from its driver" \
-            [$iterm getName] [$net getName] $offset $distance]
+        set driver [net_driver $net]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$sram_count]
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_count]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm connect $buffer_net
+        lappend sram_buffers $buffer
+        incr sram_count
+        puts [format "clock: %s through %s on %s, %.3f ns from the register mean, %.1f um from its driver" \
+            [$iterm getName] [$buffer getName] [$net getName] $offset $distance]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach iterm $sram_clocks buffer $sram_buffers {
+        puts [format "clock: %s arrives %.3f ns from the register mean" [$iterm getName] \
+            [expr {[clock_arrival func_slow [sta::find_pin [$iterm getName]]] - $register_mean}]]
     }
 } else {
     foreach {mode sdc} $timing_modes {

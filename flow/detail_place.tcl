@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build_dir/4_scan_stitch.odb
+source [file join [file dirname [info script]] gate_clones.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
 # Legalization

@@ -8,31 +8,14 @@ load_scenes $build_dir/7_global_route.odb
 
 # Decap and fill
 # Both go in before routing, so that the router sees them.
-analyze_power_grid -net $supply_net
-insert_decap -target_cap $decap_target -cells $decap_cells -net $supply_net
-filler_placement $fill_cells
+filler_placement $row_fill_cells
 global_connect
 check_placement -verbose
+report_decap 8
 
 # Routing
 route_globally 8
-set drc_report $build_dir/8_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
-
-# Router's own check
-# The router writes the markers that are left at its end, and an empty file when none are.
-if {![file exists $drc_report]} {
-    error "route: the router wrote no DRC report"
-}
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "route: $markers DRC markers from the router"
-set antenna_nets [check_antennas]
-puts "route: $antenna_nets antenna violations after detailed routing"
-if {$markers > 0 || $antenna_nets > 0} {
-    error "route: $markers DRC markers and $antenna_nets antenna violations left"
-}
+route_in_detail 8
 
 # Routed database
 # It is written before extraction, which drops the router's patches.

@@ -13,7 +13,7 @@ proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_fill_* $master]} {
+        if {[lsearch -exact $::row_fill_cells $master] < 0} {
             dict set masters [$inst getName] $master
         }
     }
@@ -23,13 +23,9 @@ set before [cell_masters]
 
 # Repair
 # Only the ends that miss are repaired: the margins here are small, because the parasitics are
-# the extracted ones that sign-off also reads.
-# remove_fillers would take the decap cells too, since they are spacers in the LEF.
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-    }
-}
+# the extracted ones that sign-off also reads. The decap and fill come out to leave the repair
+# room in the rows, and go back in the same way after it.
+remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -86,27 +82,11 @@ dict for {name net} $touched {
     }
 }
 route_globally 9 -end_incremental
-filler_placement $fill_cells
+filler_placement $row_fill_cells
 global_connect
 check_placement -verbose
-if {[dict size $touched] > 0} {
-    set drc_report $build_dir/9_route_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
-    if {![file exists $drc_report]} {
-        error "route: the router wrote no DRC report"
-    }
-    set report [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-} else {
-    set markers 0
-}
-puts "route: $markers DRC markers from the router after the repair"
-set antenna_nets [check_antennas]
-puts "route: $antenna_nets antenna violations after the repair"
-if {$markers > 0 || $antenna_nets > 0} {
-    error "route: $markers DRC markers and $antenna_nets antenna violations left"
-}
+report_decap 9
+route_in_detail 9 [expr {[dict size $touched] > 0}]
 
 # Final database
 # It is written before extraction, which drops the router's patches.

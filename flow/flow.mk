@@ -32,7 +32,7 @@ $(FLOW_BUILD)/3_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_BU
 $(FLOW_BUILD)/4_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_global_place.odb
 	$(run_stage)
 
-$(FLOW_BUILD)/5_detail_place.odb: flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_scan_stitch.odb
+$(FLOW_BUILD)/5_detail_place.odb: flow/detail_place.tcl flow/gate_clones.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_scan_stitch.odb
 	$(run_stage)
 
 FLOW_SCENES = flow/scenes.tcl $(wildcard constraints/ocu_shift.sdc)

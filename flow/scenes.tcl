@@ -96,3 +96,40 @@ proc route_globally {stage args} {
         error "route: global route overflows by $overflow tracks, see $::build_dir/${stage}_congestion.rpt"
     }
 }
+
+# Detailed route, then the router's markers and the antenna check. The router writes the markers
+# left at its end, and an empty file when none are. With route 0 only the checks run.
+proc route_in_detail {stage {route 1}} {
+    set markers 0
+    if {$route} {
+        set drc_report $::build_dir/${stage}_route_drc.rpt
+        detailed_route -output_drc $drc_report -droute_end_iter $::route_iterations -or_seed $::route_seed -verbose 1
+        if {![file exists $drc_report]} {
+            error "route: the router wrote no DRC report"
+        }
+        set report [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "route: $markers DRC markers from the router at $stage"
+    set antenna_nets [check_antennas]
+    puts "route: $antenna_nets antenna violations at $stage"
+    if {$markers > 0 || $antenna_nets > 0} {
+        error "route: $markers DRC markers and $antenna_nets antenna violations left"
+    }
+}
+
+# Decap cells and their capacitance
+proc report_decap {stage} {
+    set cells 0
+    set capacitance 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $::decap_cells $master]
+        if {$index >= 0 && $index % 2 == 0} {
+            incr cells
+            set capacitance [expr {$capacitance + [lindex $::decap_cells $index+1]}]
+        }
+    }
+    puts [format "decap: %d cells, %.1f pF at %s" $cells $capacitance $stage]
+}

@@ -138,6 +138,15 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennan
 # No buffer distance is given. The tree builder takes 40 rows at least, and at 160 um
 # it built 35 levels and 4.2 ns of insertion delay, against about 10 levels and 1.8 ns without.
 set clock_cluster_size 8
+# Clock gates are copied by region before the tree, until the registers of each copy lie within
+# the radius (x plus y, in um) of their centre. The gate goes beside one of its registers, so the
+# radius is kept 20 um inside the clock report's bound of 100 um. A region is split down to a
+# single register if need be, since two registers 600 um apart left their gate 300 um from their
+# centre.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set clock_gate_radius 80.0
+set clock_gate_min_registers 1
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Empty: the SRAMs hang on a net of the register tree, chosen by its arrival. A time in ns: they
@@ -148,6 +157,13 @@ set sram_clock_window {-0.30 -0.15}
 # Distances in um within which a feed net's driver is looked for, nearest first, to keep the
 # SRAM's clock wire and its slew short
 set sram_feed_radii {250 400 100000}
+# Each SRAM clock pin gets a buffer of its own at the feed net's driver. Hung straight on the feed
+# net, the SRAM pin and its long wire slowed that net's driver, and with it every register below,
+# by up to 0.12 ns. The window is met at the SRAM pin, with the buffer and its wire taken as
+# 0.13 ns and 0.3 ps a micron of distance from the driver (fitted at the slow corner, placement
+# parasitics, 260 to 1340 um).
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay {0.13 0.0003}
 set setup_margin 0.05
 # Hold into IHP's SRAMs needs about 0.1 ns in hand at the fast corner to survive routing.
 set hold_margin 0.1
@@ -168,11 +184,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
 # Detailed route and fill
-# Decap goes where the IR drop is largest, up to the block's switched capacitance (56.5 mW of
-# release 1.0 at 1.2 V and 120 MHz is 327 pF). The values are each cell's capacitance in pF,
-# from ngspice at 1.2 V (runs/decap-m1b.rst).
-set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target 327.0
+# Every gap in the rows of four sites or more gets decap, which draws Activ where a plain filler
+# draws a little, so the rows alone bring the block to the kit's Activ density (35%). Only the
+# narrowest gaps get plain fillers. The values are each cell's capacitance in pF, from ngspice at
+# 1.2 V (runs/decap-m1b.rst); its leakage there is 1.0 nA, which Liberty leaves out.
+set decap_cells {sg13g2_decap_4 0.0179}
+set row_fill_cells {sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
 set route_iterations 64
 set route_seed 0

@@ -50,20 +50,7 @@ report_decap "after fill"
 
 # Routing
 route_globally 8
-set drc_report $build_dir/8_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
-if {![file exists $drc_report]} {
-    error "route: the router wrote no DRC report"
-}
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "route: $markers DRC markers from the router"
-set antenna_nets [check_antennas]
-puts "route: $antenna_nets antenna violations after detailed routing"
-if {$markers > 0 || $antenna_nets > 0} {
-    error "route: $markers DRC markers and $antenna_nets antenna violations left"
-}
+route_in_detail 8
 write_db $build_dir/8_detail_route.odb
 write_def $build_dir/8_detail_route.def
 check_supply_pins
