@@ -38,12 +38,14 @@ EQ_DROP_SCAN = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head
 	sys.stdout.write(head + ";" + body)'
 
 # Two jobs, each with its own keys
+# The placed netlist holds copies of the clock gates, which the paired job takes with
+# cloned_gates: allow and the free job does not relate at all.
 # The paired job pairs every register one to one with the RTL, but has to run without the control
 # rule, because the checker seems to take u_passthru.stage_west (raw_in straight off the port) for
 # the first stage of a crossing and refuses the scan data pin that reads it. The free job keeps the
 # rule. Neither job holds the pairs to their names.
 EQ_JOBS ?= paired free
-EQ_KEYS_paired = registers: paired\ncontrol_rule: off
+EQ_KEYS_paired = registers: paired\ncontrol_rule: off\ncloned_gates: allow
 EQ_KEYS_free = mode: replace
 
 eq: $(EQ_NETLIST) $(SYNTH_DIR)/ocu.v
