@@ -59,10 +59,16 @@ $(VIEWS_BUILD)/ocu_unfilled.gds: flow/gds.py $(VIEWS_BUILD)/ocu.def
 	    --top ocu --out $@ > $(VIEWS_BUILD)/gds.log 2>&1 || { tail -20 $(VIEWS_BUILD)/gds.log; exit 1; }
 	@grep -h '^gds:' $(VIEWS_BUILD)/gds.log
 
+# Squares of Activ filler (layer 1, datatype 22) of 3.4 um at a 5 um pitch, as the kit's own fill
+# draws them, go where no instance lies, 1.2 um clear of every instance's outline and 1 um inside
+# the block's. The keep-out is wider than the kit's filler spacings to Activ, GatPoly, contacts
+# and wells (0.42 to 1.1 um), so no shape of a cell or macro need be read.
+VIEWS_ACTIV_FILL = --activ-layer 1/22 --activ-size 3.4 --activ-pitch 5.0 --activ-keepout 1.2 --activ-edge 1.0
+
 $(VIEWS_BUILD)/ocu.gds: flow/views_gds.py $(VIEWS_BUILD)/ocu_unfilled.gds $(VIEWS_BUILD)/ocu_filled.def
 	@rm -f $@
 	$(KLAYOUT_PYTHON) flow/views_gds.py --gds $(VIEWS_BUILD)/ocu_unfilled.gds --def $(VIEWS_BUILD)/ocu_filled.def \
-	    --map $(FLOW_PLATFORM)/sg13g2.map --top ocu --out $@
+	    --map $(FLOW_PLATFORM)/sg13g2.map --top ocu $(VIEWS_ACTIV_FILL) --out $@
 
 # Timing models, one session for each mode and corner
 # Both modes take their drivers from constraints/ocu_ports.sdc, which leaves them out with

@@ -1,4 +1,4 @@
-"""Add the metal fill of a filled DEF to the merged GDS, as shapes of its top cell."""
+"""Add the metal fill of a filled DEF and the front-end fill to the merged GDS, as shapes of its top cell."""
 
 import argparse
 import sys
@@ -48,6 +48,36 @@ def fill_boxes(def_path):
     return units, boxes
 
 
+# Front-end fill
+# Squares of Activ filler go where no cell or macro lies, that is into the core's margin, the
+# macros' halos and the row pieces taken out between macros. They keep a margin from every
+# instance's outline, which holds all of its Activ, GatPoly, contacts and wells, and a margin
+# inside the block's outline.
+def activ_fill(layout, top, layer, size, pitch, keepout, edge):
+    dbu = layout.dbu
+    occupied = db.Region()
+    for instance in top.each_inst():
+        occupied.insert(instance.bbox())
+    occupied.merge()
+    area = db.Region(top.bbox()).sized(-int(round(edge / dbu))) - occupied.sized(int(round(keepout / dbu)))
+    side = int(round(size / dbu))
+    step = int(round(pitch / dbu))
+    outline = top.bbox()
+    squares = db.Region()
+    for polygon in area.each():
+        box = polygon.bbox()
+        x0 = outline.left + ((box.left - outline.left) // step) * step
+        y0 = outline.bottom + ((box.bottom - outline.bottom) // step) * step
+        for x in range(x0, box.right, step):
+            for y in range(y0, box.top, step):
+                squares.insert(db.Box(x, y, x + side, y + side))
+    squares = squares.inside(area)
+    shapes = top.shapes(layout.layer(*layer))
+    for polygon in squares.each():
+        shapes.insert(polygon)
+    return squares.count(), squares.area() * dbu * dbu
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -55,6 +85,11 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--activ-layer", help="layer/datatype of the Activ filler")
+    parser.add_argument("--activ-size", type=float, default=3.4)
+    parser.add_argument("--activ-pitch", type=float, default=5.0)
+    parser.add_argument("--activ-keepout", type=float, default=1.2)
+    parser.add_argument("--activ-edge", type=float, default=1.0)
     args = parser.parse_args()
 
     layers = fill_layers(args.map)
@@ -78,9 +113,18 @@ def main():
         top.shapes(layer).insert(db.Box(x0 * scale, y0 * scale, x1 * scale, y1 * scale))
         counts[name] = counts.get(name, 0) + 1
 
-    layout.write(args.out)
     summary = ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
     print(f"gds: {len(boxes)} fill shapes added ({summary})")
+
+    if args.activ_layer:
+        layer, datatype = (int(word) for word in args.activ_layer.split("/"))
+        count, area = activ_fill(layout, top, (layer, datatype), args.activ_size, args.activ_pitch,
+                                 args.activ_keepout, args.activ_edge)
+        if count == 0:
+            fail("no Activ fill fits")
+        print(f"gds: {count} Activ fill squares added, {area:.0f} um2")
+
+    layout.write(args.out)
 
 
 if __name__ == "__main__":

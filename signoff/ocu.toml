@@ -13,6 +13,10 @@ def = "$flow/final.def"
 # The hand-off GDS, merged and filled, from make views
 gds = "$views/ocu.gds"
 
+# The kit's density rules on the filled GDS, judged at every full and release sign-off
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_func.sdc"]
