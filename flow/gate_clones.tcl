@@ -1,9 +1,9 @@
 # Clock gate copies by region, sourced by stage 5
 # A gate whose registers lie far apart is copied, and each copy drives the registers of one
-# region from beside the register nearest the centre of that region. The copies share the
-# gate's clock, enable and test enable nets, so they open and close together. Regions come from
-# halving the registers along the longer side of their spread until each lies within
-# clock_gate_radius of its centre or would hold fewer than clock_gate_min_registers.
+# region from the centre of that region. The copies share the gate's clock, enable and test
+# enable nets, so they open and close together. Regions come from halving the registers along
+# the longer side of their spread until each lies within clock_gate_radius of its centre, with
+# the centre clear of the macros, or holds a single register.
 
 proc gate_region_radius {points} {
     set count [llength $points]
@@ -27,7 +27,8 @@ proc gate_region_radius {points} {
 proc gate_regions {points} {
     lassign [gate_region_radius $points] centre_x centre_y radius
     set count [llength $points]
-    if {$radius <= $::clock_gate_radius || $count < 2 * $::clock_gate_min_registers} {
+    set on_macro [on_macro [expr {round($centre_x * $::dbu)}] [expr {round($centre_y * $::dbu)}]]
+    if {($radius <= $::clock_gate_radius && !$on_macro) || $count < 2 * $::clock_gate_min_registers} {
         return [list $points]
     }
     set xs [lmap point $points {lindex $point 0}]
@@ -42,6 +43,25 @@ proc gate_regions {points} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
@@ -92,22 +112,26 @@ foreach gate $gates {
             }
             incr copies
         }
-        # Beside the register nearest the centre, since the centre itself can fall on a macro
-        set nearest {}
-        set nearest_distance {}
-        foreach point $region {
-            lassign $point x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$nearest_distance eq "" || $distance < $nearest_distance} {
-                set nearest [lindex $point 2]
-                set nearest_distance $distance
+        # At the centre, or beside the register nearest it where the centre falls on a macro
+        set x [expr {round($centre_x * $dbu)}]
+        set y [expr {round($centre_y * $dbu)}]
+        if {[on_macro $x $y]} {
+            set nearest {}
+            set nearest_distance {}
+            foreach point $region {
+                lassign $point point_x point_y
+                set distance [expr {abs($point_x - $centre_x) + abs($point_y - $centre_y)}]
+                if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                    set nearest [lindex $point 2]
+                    set nearest_distance $distance
+                }
             }
+            lassign [[$nearest getInst] getLocation] x y
         }
-        lassign [[$nearest getInst] getLocation] x y
         $target setLocation $x $y
         $target setPlacementStatus PLACED
         incr moved
         incr index
     }
 }
-puts "clock gates: [llength $gates] gates, $copies copies added, $moved placed beside the register nearest the centre of their registers"
+puts "clock gates: [llength $gates] gates, $copies copies added, $moved placed at the centre of their registers"

@@ -139,13 +139,13 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennan
 # it built 35 levels and 4.2 ns of insertion delay, against about 10 levels and 1.8 ns without.
 set clock_cluster_size 8
 # Clock gates are copied by region before the tree, until the registers of each copy lie within
-# the radius (x plus y, in um) of their centre. The gate goes beside one of its registers, so the
-# radius is kept 20 um inside the clock report's bound of 100 um. A region is split down to a
-# single register if need be, since two registers 600 um apart left their gate 300 um from their
-# centre.
+# the radius (x plus y, in um) of their centre and the centre is clear of the macros and their
+# halos, and each copy goes to that centre. At 100 um the 884 gates took the clock tree to
+# 14.6 mW, and at 200 um 476 gates took it to 11.4 mW, with the registers' clock spread at
+# 0.18 and 0.20 ns at the slow corner.
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
-set clock_gate_radius 80.0
+set clock_gate_radius 200.0
 set clock_gate_min_registers 1
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
