@@ -73,4 +73,4 @@ signoff: $(FLOW_BUILD)/final.gds
 	exit $$status
 
 own-checks: $(FLOW_BUILD)/final.gds
-	$(MAKE) scan-sim reset-check loop-slack clock-report clock-report-shift views-readback
+	$(MAKE) scan-sim reset-check loop-slack clock-report clock-report-shift empty-layers views-readback

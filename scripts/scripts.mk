@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 600
 # The simulator command for one bench top comes from the tools' include.
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
-.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift test-scripts power-table spare-table
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift empty-layers test-scripts power-table spare-table
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -91,6 +91,13 @@ clock-report:
 clock-report-shift:
 	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)')
 
+# TopMetal2 over the block belongs to the chip, so the hand-off GDS must draw nothing there. This
+# stands in for the kit's TopMetal2 density rule, which the chip meets over the whole die.
+EMPTY_GDS ?= $(VIEWS_BUILD)/ocu.gds
+
+empty-layers:
+	$(KLAYOUT_PYTHON) scripts/empty_layers.py --gds $(EMPTY_GDS) --top ocu --layer TopMetal2=134/0 --layer TopMetal2.filler=134/22
+
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
 SCRIPT_TESTS = $(SCRIPTS_BUILD)/tests
@@ -108,12 +115,6 @@ expect_failure = if grep -q '$(3)' $(SCRIPT_TESTS)/base_$(4).log; then \
 	    echo "$(1): stopped, but not on '$(3)'"; tail -5 $(SCRIPT_TESTS)/$(1).log; failed=$$((failed + 1)); \
 	fi;
 
-# The routed layout may miss the gate distance bound by itself, so the moved gate is judged
-# against 1000 um in both of its runs. A gate in the far corner of the core lies well beyond that.
-# The moved gate keeps the routed parasitics, because its new wires would fail the enable checks
-# before the bound is reached.
-far_gate_bound = 1000
-
 test-scripts:
 	rm -rf $(SCRIPT_TESTS)
 	mkdir -p $(SCRIPT_TESTS)
@@ -128,6 +129,7 @@ test-scripts:
 	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/sram_$$damage.odb SRAM_DAMAGE=$$damage $(PNR) tests/scripts/sram_clock.tcl \
 	        > $(SCRIPT_TESTS)/sram_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/sram_$${damage}_db.log; exit 1; }; \
 	done
+	$(KLAYOUT_PYTHON) tests/scripts/topmetal2_shape.py --gds $(EMPTY_GDS) --out $(SCRIPT_TESTS)/topmetal2.gds
 	for damage in far bypass; do \
 	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/gate_$$damage.odb GATE_DAMAGE=$$damage $(PNR) tests/scripts/clock_gate.tcl \
 	        > $(SCRIPT_TESTS)/gate_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/gate_$${damage}_db.log; exit 1; }; \
@@ -138,7 +140,7 @@ test-scripts:
 	$(call base_run,reset_netlist,reset-check-netlist RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
-	$(call base_run,clock_gate,clock-report CLOCK_GATE_DISTANCE_UM=$(far_gate_bound) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_base/clock.log) \
+	$(call base_run,empty,empty-layers) \
 	true
 
 	@passed=0; failed=0; \
@@ -159,8 +161,9 @@ test-scripts:
 	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
-	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_GATE_DISTANCE_UM=$(far_gate_bound) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock_gate) \
+	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock) \
 	$(call expect_failure,clock_gate_bypass,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_bypass.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bypass/clock.log,no clock gate found,clock) \
+	$(call expect_failure,topmetal2_shape,empty-layers EMPTY_GDS=$(SCRIPT_TESTS)/topmetal2.gds,TopMetal2 (134/0) holds 1 shapes,empty) \
 	$(call expect_failure,clock_gate_bound,clock-report CLOCK_GATE_DISTANCE_UM=none CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bound/clock.log,not a distance,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
