@@ -77,25 +77,62 @@ uses Metal1, Metal4 (inside the SRAMs), Metal5 and TopMetal1. The abstract
 LEF puts obstructions over the whole outline on Metal1 to Metal5 and on
 TopMetal1, apart from the pins. TopMetal2 is left to the chip, which may
 route over the block there, and the chip puts no fill, shapes or cells
-inside the outline below TopMetal2. The GDS is filled on Metal1 to
-TopMetal1 already.
+inside the outline below TopMetal2. The GDS is filled on every layer below
+TopMetal2 already.
+
+Fill and density
+================
+
+The block meets the kit's density rules on its own for every layer that
+it draws. The rows hold ``sg13g2_decap_4`` in every gap of four sites or
+more and plain fillers in the narrower ones. Activ filler squares fill
+the area that no instance covers, and metal fill the free tracks. The
+figures below are from ``make density-table`` on the hand-off GDS of
+release 1.2 (``runs/density-tables.rst``), over the die and over the
+kit's 800 um windows.
+
+==========  ===========================================  ======  ===============
+layer       what the GDS holds besides the cells' and    die     800 um windows
+            the SRAMs' own shapes
+==========  ===========================================  ======  ===============
+Activ       squares of 3.4 um at a 5 um pitch on the     37.98%  35.79% to
+            filler datatype (1/22), 1.2 um clear of                40.33%
+            every instance and 1 um inside the outline
+GatPoly     nothing                                      22.33%  19.14% to
+                                                                   24.18%
+Metal1      fill squares of 5, 2 and 1 um (8/22)         42.15%  40.95% to
+                                                                   43.37%
+Metal2 to   routing, the grid, and fill squares of 5,    37.26%  30.01% to
+Metal5      2 and 1 um (datatype 22)                     to      52.79%
+                                                         48.38%
+TopMetal1   the grid, pins and fill of 10 x 5 um         35.50%  35.01% to
+            (126/22)                                               36.80%
+TopMetal2   nothing; the chip's                          0%      0%
+==========  ===========================================  ======  ===============
+
+The chip's TopMetal2 over the block, with its own grid stripes, must
+bring that layer to the kit's 25% over the die. Fill that the chip draws
+just outside the outline should keep the kit's filler spacings to the
+block's fill, which reaches 1 um from the outline on Activ and the edge
+itself on the metals.
 
 Clock
 =====
 
 ``clk`` enters on the north edge and drives one buffered tree, which
-runs through 98 clock gates. The insertion delay below is from the
-``clk`` pin to the clock pins of the registers and SRAMs, on extracted
-parasitics, with the OCV derates taken back out, as the clock report
-gives it. The SRAMs are clocked 0.15 to 0.30 ns ahead of their registers
-at the slow corner, on purpose.
+runs through 476 clock gates, the RTL's 98 and their copies, each placed
+at the centre of the registers that it clocks. The insertion delay below
+is from the ``clk`` pin to the clock pins of the registers and SRAMs, on
+extracted parasitics, with the OCV derates taken back out, as the clock
+report gives it. Each SRAM is clocked through a buffer of its own, 0.26 to
+0.38 ns ahead of its registers at the slow corner, on purpose.
 
 ======================  ===============  =================
 corner                  mean insertion   register spread
 ======================  ===============  =================
-slow, 1.08 V, 125 C     1.746 ns         0.286 ns
-typical, 1.20 V, 25 C   1.149 ns         0.160 ns
-fast, 1.32 V, -40 C     0.803 ns         0.100 ns
+slow, 1.08 V, 125 C     1.616 ns         0.198 ns
+typical, 1.20 V, 25 C   1.051 ns         0.117 ns
+fast, 1.32 V, -40 C     0.719 ns         0.075 ns
 ======================  ===============  =================
 
 The chip's tree must deliver ``clk`` to the block's pin this much earlier
@@ -163,18 +200,20 @@ IR drop and power
 =================
 
 The specification allows 3% static drop on each rail from the chip's pads
-to the cells. At the workload the block's own grid drops 0.069% (0.83 mV)
+to the cells. At the workload the block's own grid drops 0.072% (0.87 mV)
 from ideal supplies at its TopMetal1 pins, so 2.93% is left to the chip's
 grid, bumps and package. The figure covers the block's grid only and
 assumes that every TopMetal1 strap is fed.
 
-The block takes 33.6 mW at the typical corner (1.20 V, 25 C) on the
-sustained workload of the testbench at 120 MHz, 7.7 mW of it in the
-clock tree and its gates, 18.2 mW in the flops and 2.2 mW in the
-SRAMs. It holds 327 pF of decoupling cells (8,416 ``sg13g2_decap_8`` and
-1,577 ``sg13g2_decap_4``), sized to the switched capacitance of release
-1.0's 56.5 mW. The chip's own decoupling must cover the rest of the
-charge drawn at each clock edge.
+The block takes 37.4 mW at the typical corner (1.20 V, 25 C) on the
+sustained workload of the testbench at 120 MHz, 11.4 mW of it in the
+clock tree and its gates, 18.3 mW in the flops and 2.2 mW in the
+SRAMs. It holds 3,113 pF of decoupling cells (173,897 ``sg13g2_decap_4``
+in every row gap wide enough), which also bring Activ to the kit's
+density. Their leakage is 0.07 mW by the kit's Liberty, which the figure
+holds, and about 0.21 mW by ngspice at 1.2 V and 25 C. No dynamic drop
+was analysed, so the chip's own decoupling should still cover the charge
+drawn at each clock edge.
 
 Spare cells
 ===========

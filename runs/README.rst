@@ -35,6 +35,8 @@ release 1.0            freeze    sign-off    0.86    0      0.08    0/0/0/0    0
 clock gates            gated     9           0.71    0      0.08    0/0/0/0    0    1,794,769    power-recovery.rst
 full sign-off 1.1      gated     sign-off    0.72    0      0.07    1/1/0/0    0    1,806,436    power-recovery.rst
 release 1.1            gated     sign-off    0.72    0      0.07    1/1/0/0    0    1,806,436    release-1.1.rst
+gate regions (a to k)  gated     9           \-      0      \-      \-          0    \-           clock-gate-regions.rst
+full sign-off 1.2      gated     sign-off    0.89    0      0.09    0/0/3/0    0    1,826,066    release-1.2.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow

@@ -5,17 +5,17 @@ ocu,bench_passthru_latency,2
 ocu,bench_peak_throughput,1
 ocu,bench_result_latency,50
 ocu,bench_sustained_throughput,0.9575
-ocu,cell_area_um2,1.02843e+06
+ocu,cell_area_um2,1.04806e+06
 ocu,core_area_um2,3.34892e+06
 ocu,die_area_um2,3.51152e+06
 ocu,excepted_endpoints,3292
 ocu,exceptions,5
-ocu,hold_slack_ns,0.073534
+ocu,hold_slack_ns,0.089073
 ocu,max_delays_ns,24
 ocu,period_ns,8.333
-ocu,power_mw,33.6093
+ocu,power_mw,37.4128
 ocu,result_latency_margin,1
-ocu,setup_slack_ns,0.716871
+ocu,setup_slack_ns,0.891592
 ocu,synth_cells,44616
-ocu,timed_endpoints,51243
-ocu,wire_length_um,4.07742e+06
+ocu,timed_endpoints,52377
+ocu,wire_length_um,4.08856e+06

@@ -1,0 +1,129 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 lays the base layers again on the outline, pins, macro places
+and grid of 1.1, with the RTL unchanged. Three things changed in the
+layout:
+
+* Every row gap of four sites or more holds an ``sg13g2_decap_4`` in place
+  of a plain filler, and the hand-off GDS gains Activ filler where no
+  instance lies, so that Activ meets the kit's density rules
+  (``density-baseline.rst`` gives the 1.1 baseline).
+* Clock gates are copied by region and placed at the centres of their
+  registers, and each SRAM clock hangs on the tree through a buffer of its
+  own (``clock-gate-regions.rst``).
+* The views add Liberty models of the scan shift mode at the three
+  corners.
+
+Full sign-off
+=============
+
+The layout was built with the layout scripts of commit 85638b3, which
+the release commit keeps unchanged, and signed off with the kit's extra
+DRC rules and the density rules, renewing ``signoff.csv``::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+The summary lines::
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  gatesim      24 of 24 items passed, 441 s
+    PASS  power        3 of 3 items passed, 452 s
+    PASS  rtl          7 of 7 items passed, 536 s
+    PASS  ir           2 of 2 items passed, 683 s
+    PASS  lvs          13 of 13 items passed, 815 s
+    PASS  routing      6 of 6 items passed, 1351 s
+    OPEN  drc          3 of 4 items passed, 2487 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1108.56, 791.91) in ocu [open: tool: ...]
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ocu (not signed off): 29 passed; open: drc; not applicable: frozen, levels, faults, record
+
+Every other check passed as in 1.1 (lock, design, size, bench, structure,
+placement, antenna, parasitics, electrical, crossings, slack, equiv,
+corners, grid, coverage, mutants, macros, exceptions, constrained, clocks,
+sdc). The DRC took 41 minutes, most of it in the extra rules. Its main
+and extra rules found nothing, and the density rules failed only TM2.c,
+which asks for 25% TopMetal2 over the die. The block leaves TopMetal2 to
+the chip, and sign-off has no setting that confines the density rules to
+the layers that a block draws, so the item stands in ``signoff/pending``
+with a ``tool:`` reason and ``make empty-layers`` holds the GDS free of
+TopMetal2. No attempt was made to draw TopMetal2 in the block, since any
+shape there would take room that the chip routes over the block.
+
+The project's own checks ran in the same build::
+
+    SCAN_SIM PASS chains 8 flops 9260
+    RESET_CHECK PASS after 44 cycles
+    RESET_CHECK PASS after 44 cycles
+    LOOP_SLACK item7_loop slow 1.082 0.253
+    LOOP_SLACK item7_loop typ 3.665 0.163
+    LOOP_SLACK item7_loop fast 5.158 0.098
+    LOOP_SLACK run_acc slow 1.161 0.372
+    LOOP_SLACK run_acc typ 3.701 0.214
+    LOOP_SLACK run_acc fast 5.165 0.119
+    LOOP_SLACK_RESULT PASS
+    CLOCK_TREE slow register skew 0.198
+    CLOCK_TREE typ register skew 0.117
+    CLOCK_TREE fast register skew 0.075
+    CLOCK_GATES farthest u_back.u_scorer.u_gate_feature0.u_cell_region16, 19.6 um from the centre of its 1 registers, bound 100 um
+    CLOCK_REPORT PASS
+    EMPTY_LAYERS PASS
+    VIEWS_READBACK PASS
+
+Outside that build, on the same layout: ``make test-scripts`` refused all
+21 damaged inputs (the moved clock gate, the bypassed gates, the bad bound
+and the TopMetal2 box among them), ``make views-readback-test`` refused 8
+of 8 damaged views (a damaged shift model among them), ``make
+check_floorplan`` passed unchanged, and ``make eq`` proved the final
+netlist equal to the RTL with the paired job (``cloned_gates: allow``).
+
+Before and after
+================
+
+The 1.1 figures are those of its release build (``release-1.1.rst``) and
+of the density run on its GDS, the 1.2 figures those of the full sign-off
+and checks above.
+
+=====================================  ==============================  ==============================
+figure                                 release 1.1                     release 1.2
+=====================================  ==============================  ==============================
+Activ density, die (windows)           31.02% (29.02 to 34.72%)        37.98% (35.79 to 40.33%)
+GatPoly density                        21.38% (18.65 to 23.22%)        22.33% (19.14 to 24.18%)
+Metal1 density                         43.01% (41.45 to 44.39%)        42.15% (40.95 to 43.37%)
+Metal2 to Metal5 density               37.29 to 48.74%                 37.26 to 48.38%
+TopMetal1 density                      35.50%                          35.50%
+TopMetal2 density                      0% (TM2.c fails)                0% (TM2.c open)
+density rules failed                   AFil.g, TM2.c                   TM2.c
+decoupling cells                       8,416 decap_8, 1,577 decap_4    173,897 decap_4
+decoupling capacitance                 327 pF                          3,113 pF
+clock gates                            98                              476 (98 and 378 copies)
+register clock spread, slow/typ/fast   0.286 / 0.160 / 0.100 ns        0.198 / 0.117 / 0.075 ns
+farthest gate from its registers       284.1 um                        19.6 um
+func setup (slow), hold (fast)         0.717, 0.074 ns                 0.892, 0.089 ns
+shift setup (slow), hold (fast)        13.42, 0.074 ns                 13.66, 0.089 ns
+item-7 loop setup, slow/typ/fast       1.415 / 3.813 / 5.251 ns        1.082 / 3.665 / 5.158 ns
+item-7 loop hold, slow/typ/fast        0.271 / 0.176 / 0.107 ns        0.253 / 0.163 / 0.098 ns
+run accumulator setup                  1.393 / 3.850 / 5.253 ns        1.161 / 3.701 / 5.165 ns
+run accumulator hold                   0.344 / 0.217 / 0.137 ns        0.372 / 0.214 / 0.119 ns
+power at the workload, typical         33.6 mW (clock 7.7)             37.4 mW (clock 11.4)
+leakage in it (Liberty)                0.022 mW                        0.084 mW
+decap leakage by ngspice               not estimated                   0.21 mW, not in the figure
+static IR drop                         0.069% (0.83 mV)                0.072% (0.87 mV)
+placed cells (no fill, decap, macros)  56,348                          56,360
+=====================================  ==============================  ==============================
+
+The power rose by 3.8 mW, almost all of it in the clock tree, which now
+runs every cycle up to 476 gates instead of 98. The decap adds 0.06 mW of
+Liberty leakage (0.40 nW a cell), and ngspice gives 1.0 nA a cell at
+1.2 V and 25 C (``tests/decap/decap_cap.spice``), 0.21 mW in all, which
+would still leave the block at 37.6 mW against the goal of 45.0 mW. The
+decap draws no static current through the grid, so the drop barely moved.
+The DRC, with the Metal1 rules that decap had once been feared to break,
+found nothing.
+
+Not run or not judged: dynamic drop, glitch power, the insides of the
+SRAMs, and the chip-level TopMetal2 density. The equivalence job with free
+registers ran on the netlist before the gate copies only
+(``tools/README.rst``).
