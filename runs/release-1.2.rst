@@ -79,6 +79,49 @@ of 8 damaged views (a damaged shift model among them), ``make
 check_floorplan`` passed unchanged, and ``make eq`` proved the final
 netlist equal to the RTL with the paired job (``cloned_gates: allow``).
 
+Release build
+=============
+
+Release 1.2 is commit 9cb4950. It was built once from a clean clone of
+that commit, with a copy of the locked files beside it (the limits, the
+testbench and the bench cases) and an empty home folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+That run synthesized the RTL, made every layout stage, wrote the views
+and the filled GDS, ran the whole sign-off with the release bars and then
+the project's own checks, in 30 minutes at eight threads. Its DEF is byte
+for byte that of the full sign-off above, and its ``signoff.csv`` equals
+the committed one. The release bars fail on any open item, so the
+TopMetal2 density rule ends it as a failure::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      7 of 7 items passed, 8 s
+    PASS  gatesim      24 of 24 items passed, 458 s
+    PASS  power        3 of 3 items passed, 471 s
+    PASS  rtl          7 of 7 items passed, 596 s
+    PASS  lvs          13 of 13 items passed, 914 s
+    FAIL  drc          3 of 4 items passed, 1224 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1108.56, 791.91) in ocu [open: tool: ...]
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  routing      6 of 6 items passed, 1432 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL ocu (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
+
+The other 20 checks passed as in the full sign-off. Within ``drc`` the
+main rules and every density rule but TM2.c passed. The project's own
+checks passed with the same figures as above (``SCAN_SIM``,
+``RESET_CHECK`` twice, ``LOOP_SLACK``, ``CLOCK_REPORT`` in both modes,
+``EMPTY_LAYERS``, ``VIEWS_READBACK``). Release 1.2 is therefore not
+signed off by its release build, and the only item that stops it is
+TM2.c.
+
+``.ci/run`` passed on a clean clone of the same commit in 4 minutes 45
+seconds. In a clean clone of 913776d beside the same locked files,
+``lock``, ``design`` and ``bench`` passed, so release 1.1 still builds
+from its commit. Its whole release build was not repeated.
+
 Before and after
 ================
 
