@@ -1,0 +1,45 @@
+# Modes, memories, scan and reset of the OCU, shared by the base layout and its metal-only changes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the bypass mux hands the reset pin to every flop, and the tester holds it steady while the slow shift clock runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-flop synchronizer in ocu_reset_sync"
+
+# Power at the sustained workload, typical corner: 20% below release 1.0's 56.5 mW
+[[goal]]
+figure = "power_mw"
+max = 45.0
