@@ -77,7 +77,7 @@ SIM_MODELS = +define+FUNCTIONAL $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $
 SIM_SOURCES = $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(SIM_MODELS) $(if $(NETLIST),$(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST),$(RTL_FILES)) $(BENCH_FILES)
 BENCH_RUNS = python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; print("\n".join(bench["plusargs"]))'
 CHECK_RUNS = failed=0; while read -r run; do \
-	log=$(SIM_DIR)/$(2)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+	log=$(SIM_DIR)/$(2)/$$(echo "$$run" | tr -d '+' | tr ' /' ',_').log; \
 	$(1) $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $$log && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; \
 	then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
@@ -113,3 +113,25 @@ sim-poppy: $(RTL_FILES) $(BENCH_FILES) $(NETLIST)
 
 # Four-state run of one bench top: $(call SIM_RUN,TOP) FILES...
 SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --top $(1)
+
+# Functional change: registers whose next state differs between the base's synthesized netlist and
+# the patched RTL, with the base's own synthesis stages as hints. The final netlist is not used,
+# because the checker pairs no register behind a copied clock gate and then reports their
+# neighbours as differing too. Register names are the same in both netlists.
+ECO_DIFF_DIR = $(ECO_BUILD)/diff
+ECO_DIFF_KEYS = $(EQ_KEYS_paired)
+
+$(ECO_DIFF_DIR)/changed.tsv: $(SYNTH_DIR)/ocu.v $(ECO_SRC)/.patched tools/eq_job.yaml tools/eq_points.py
+	@test -n "$(ECO_RTL_FILES)" || { echo "$(ECO_DESIGN) names no RTL"; exit 1; }
+	rm -rf $(ECO_DIFF_DIR)
+	mkdir -p $(ECO_DIFF_DIR)/in $(ECO_DIFF_DIR)/out
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) --remove-port scan_out \
+		--findings $(ECO_DIFF_DIR)/in/ref.findings -o $(ECO_DIFF_DIR)/in/ref.v \
+		$(ECO_RTL_FILES) > $(ECO_DIFF_DIR)/ref.log 2>&1 || { tail -20 $(ECO_DIFF_DIR)/ref.log; exit 1; }
+	$(EQ_DROP_SCAN) $(SYNTH_DIR)/ocu.v > $(ECO_DIFF_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(ECO_DIFF_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(STDCELL_LIB) $(SRAM_LIBS)))|" \
+		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' -e 's|@JOB@|diff|g' -e 's|@KEYS@|$(ECO_DIFF_KEYS)|' \
+		tools/eq_job.yaml > $(ECO_DIFF_DIR)/diff.yaml
+	cd $$(realpath $(ECO_DIFF_DIR)) && { $(EQUIV) --config diff.yaml > out/diff.txt 2>&1; echo "equivalence run against the patched RTL: exit $$?"; }
+	$(PYTHON) tools/eq_points.py --report $(ECO_DIFF_DIR)/out/diff.json --out $@
