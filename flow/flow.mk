@@ -120,10 +120,12 @@ test_flow_traps: $(FLOW_NETLIST)
 	done
 
 # Picture of the routed layout, and a small copy of it for the repository
+PICTURE_BUILD ?= $(FLOW_BUILD)
+
 .PHONY: layout_picture
-layout_picture: $(FLOW_BUILD)/final.def
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def QT_QPA_PLATFORM=offscreen timeout 600 \
-	    $(OPENROAD) -gui -no_splash $(CURDIR)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
-	@test -s $(FLOW_BUILD)/layout.png
-	convert $(FLOW_BUILD)/layout.png -resize 800x800 -colors 128 runs/layout.png
+layout_picture: $(PICTURE_BUILD)/final.def
+	FLOW_BUILD=$(PICTURE_BUILD) FLOW_PICTURE_DEF=$(PICTURE_BUILD)/final.def QT_QPA_PLATFORM=offscreen timeout 600 \
+	    $(OPENROAD) -gui -no_splash $(CURDIR)/flow/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1
+	@test -s $(PICTURE_BUILD)/layout.png
+	convert $(PICTURE_BUILD)/layout.png -resize 800x800 -colors 128 runs/layout.png
 	@test $$(stat -c %s runs/layout.png) -lt 300000 || { echo "runs/layout.png is over 300 KB"; exit 1; }

@@ -1,0 +1,79 @@
+# Functional change 1 (release 1.3): the patched sources, their synthesis, and the metal-only
+# change on the rebuilt 1.2 routed database
+
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = eco/design.json
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+
+# Patched copy
+# The sources of 1.2 are copied and patched, and the cases are written again by the patched
+# model, so the copy holds the expected results of the new rule.
+ECO_COPIED = rtl model tb tests/cases tests/test_model.py
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2>/dev/null)
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_COPIED_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases tests/test_model.py $(ECO_SRC)/tests/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 $(ECO_SRC)/model/gen_cases.py
+	python3 $(ECO_SRC)/model/gen_cases.py --check
+	touch $@
+
+.PHONY: eco-src eco-test-model eco-synth eco-cone
+eco-src: $(ECO_SRC)/.patched
+
+# Model tests on the patched copy. The tests find the model and the cases next to themselves,
+# so they check the copy and leave the 1.2 files alone.
+eco-test-model: $(ECO_SRC)/.patched
+	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py
+	python3 $(ECO_SRC)/model/gen_cases.py --check
+
+# Synthesis of the patched copy, with the same script and constraints as the base. The inner
+# make takes the synthesis rule itself, with the patched design file.
+ifneq ($(SYNTH_DIR),$(ECO_BUILD)/synth)
+$(ECO_BUILD)/synth/ocu.v: $(ECO_SRC)/.patched tools/synth.tcl $(SDC_FUNC) constraints/ocu_ports.sdc
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth
+endif
+
+eco-synth: $(ECO_BUILD)/synth/ocu.v
+
+# The registers that the change alters, found by comparing the base with the patched RTL, and the
+# patch held against their cones. eco-cone-check runs the same check on another patch file.
+ECO_GATES = eco/gates.tcl
+ECO_CONE_LOG = $(ECO_BUILD)/diff/cone.log
+ECO_CONE_INPUTS = $(ECO_BUILD)/diff/changed.tsv $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth/ocu.v
+ECO_CONE_GATES ?= $(ECO_GATES)
+eco_cone = $(PYTHON) scripts/eco_cone.py --changed $(ECO_BUILD)/diff/changed.tsv --patch $(1) \
+	--base $(FLOW_BUILD)/final.v --patched $(ECO_BUILD)/synth/ocu.v
+
+$(ECO_CONE_LOG): scripts/eco_cone.py $(ECO_GATES) $(ECO_CONE_INPUTS)
+	$(call eco_cone,$(ECO_GATES)) > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+.PHONY: eco-cone-check
+eco-cone: $(ECO_CONE_LOG)
+
+eco-cone-check: $(ECO_CONE_INPUTS)
+	$(call eco_cone,$(ECO_CONE_GATES))
+
+# Metal-only change on the rebuilt 1.2 routed database
+ECO_FLOW = $(ECO_BUILD)/flow
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: flow/eco_change.tcl $(ECO_GATES) \
+	    $(FLOW_COMMON) $(FLOW_SCENES) $(FLOW_BUILD)/final.odb $(ECO_CONE_LOG)
+	$(if $(PNR),,$(error PNR is not set: the tools' make include defines it))
+	@mkdir -p $(ECO_FLOW)
+	@rm -f $(addprefix $(ECO_FLOW)/final.,odb def v spef)
+	ECO_BASE=$(FLOW_BUILD) ECO_PATCH=$(ECO_GATES) FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR) flow/eco_change.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -30 $(ECO_FLOW)/eco.log; exit 1; }
+	@grep -h '^eco:\|^route:\|^timing at' $(ECO_FLOW)/eco.log
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW)/final.def
