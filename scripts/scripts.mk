@@ -7,7 +7,8 @@ CHECK_TIMEOUT ?= 600
 # The simulator command for one bench top comes from the tools' include.
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
-.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift empty-layers test-scripts power-table spare-table density-table
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift empty-layers test-scripts power-table spare-table density-table \
+	mask-compare
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -113,6 +114,22 @@ density-table:
 	  $(KLAYOUT_PYTHON) scripts/density_table.py --gds $(DENSITY_GDS) --title "$(DENSITY_TITLE)"; } > $(DENSITY_OUT).new
 	mv $(DENSITY_OUT).new $(DENSITY_OUT)
 
+# Per-layer comparison of two filled GDS files, for the masks that a release changes: shapes in
+# each, area of old XOR new and a verdict per layer, and the placements in the top cell. The
+# defaults compare release 1.2's GDS with the metal-only change of 1.3.
+MASK_OLD ?= $(VIEWS_BUILD)/ocu.gds
+MASK_NEW ?= build/eco1/views/ocu.gds
+MASK_OUT ?= $(SCRIPTS_BUILD)/mask_compare.rst
+MASK_TOP ?= ocu
+MASK_MAP ?= $(FLOW_PLATFORM)/sg13g2.map
+MASK_LYP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_THREADS ?= $(THREADS)
+
+mask-compare:
+	@mkdir -p $(dir $(MASK_OUT))
+	$(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(MASK_OLD) --new $(MASK_NEW) --top $(MASK_TOP) \
+	    --map $(MASK_MAP) --lyp $(MASK_LYP) --threads $(MASK_THREADS) --out $(MASK_OUT) --tsv $(basename $(MASK_OUT)).tsv
+
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
 SCRIPT_TESTS = $(SCRIPTS_BUILD)/tests
@@ -130,6 +147,22 @@ expect_failure = if grep -q '$(3)' $(SCRIPT_TESTS)/base_$(4).log; then \
 	    echo "$(1): stopped, but not on '$(3)'"; tail -5 $(SCRIPT_TESTS)/$(1).log; failed=$$((failed + 1)); \
 	fi;
 
+# A check that must pass on a changed copy of its input and print the line given, with no other
+# line of its output matching the second pattern. The check of the unchanged input must not print
+# the line given.
+expect_only = if grep -q '$(3)' $(SCRIPT_TESTS)/base_$(5).log; then \
+	    echo "$(1): the good input already prints '$(3)'"; failed=$$((failed + 1)); \
+	elif ! $(script_make) $(2) > $(SCRIPT_TESTS)/$(1).log 2>&1; then \
+	    echo "$(1): the check stopped"; tail -5 $(SCRIPT_TESTS)/$(1).log; failed=$$((failed + 1)); \
+	elif ! grep -q '$(3)' $(SCRIPT_TESTS)/$(1).log; then \
+	    echo "$(1): no line '$(3)'"; failed=$$((failed + 1)); \
+	elif grep -v '$(3)' $(SCRIPT_TESTS)/$(1).log | grep -q '$(4)'; then \
+	    echo "$(1): other lines match '$(4)':"; grep -v '$(3)' $(SCRIPT_TESTS)/$(1).log | grep '$(4)' | head -5; \
+	    failed=$$((failed + 1)); \
+	else \
+	    echo "$(1): '$(3)' and no other line '$(4)'"; passed=$$((passed + 1)); \
+	fi;
+
 test-scripts:
 	rm -rf $(SCRIPT_TESTS)
 	mkdir -p $(SCRIPT_TESTS)
@@ -145,6 +178,8 @@ test-scripts:
 	        > $(SCRIPT_TESTS)/sram_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/sram_$${damage}_db.log; exit 1; }; \
 	done
 	$(KLAYOUT_PYTHON) tests/scripts/topmetal2_shape.py --gds $(EMPTY_GDS) --out $(SCRIPT_TESTS)/topmetal2.gds
+	$(KLAYOUT_PYTHON) tests/scripts/metal2_shape.py --gds $(MASK_OLD) --top $(MASK_TOP) --out $(SCRIPT_TESTS)/metal2.gds
+	sed '/spare_data\[2\]/d' $(ECO_GATES) > $(SCRIPT_TESTS)/gates_register.tcl
 	for damage in far bypass; do \
 	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/gate_$$damage.odb GATE_DAMAGE=$$damage $(PNR) tests/scripts/clock_gate.tcl \
 	        > $(SCRIPT_TESTS)/gate_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/gate_$${damage}_db.log; exit 1; }; \
@@ -156,6 +191,8 @@ test-scripts:
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
 	$(call base_run,empty,empty-layers) \
+	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
+	$(call base_run,eco_cone,eco-cone-check) \
 	true
 
 	@passed=0; failed=0; \
@@ -179,6 +216,9 @@ test-scripts:
 	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock) \
 	$(call expect_failure,clock_gate_bypass,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_bypass.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bypass/clock.log,no clock gate found,clock) \
 	$(call expect_failure,topmetal2_shape,empty-layers EMPTY_GDS=$(SCRIPT_TESTS)/topmetal2.gds,TopMetal2 (134/0) holds 1 shapes,empty) \
+	$(call expect_failure,eco_cone_register,eco-cone-check ECO_CONE_GATES=$(SCRIPT_TESTS)/gates_register.tcl,the patch names,eco_cone) \
+	$(call expect_failure,mask_top,mask-compare MASK_NEW=$(MASK_OLD) MASK_TOP=ocu_missing MASK_OUT=$(SCRIPT_TESTS)/mask_top/mask_compare.rst,has no cell ocu_missing,mask) \
+	$(call expect_only,mask_metal2,mask-compare MASK_NEW=$(SCRIPT_TESTS)/metal2.gds MASK_OUT=$(SCRIPT_TESTS)/mask_metal2/mask_compare.rst,^mask compare: Metal2.drawing (10/0): .* differs$$,differs$$,mask) \
 	$(call expect_failure,clock_gate_bound,clock-report CLOCK_GATE_DISTANCE_UM=none CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bound/clock.log,not a distance,clock) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -199,5 +239,7 @@ power-table: $(LOADS_LOG)
 	    --out runs/clock-gating-table.rst
 
 # Spare cell table of the specification, from the final layout
-spare-table: $(FLOW_BUILD)/final.def
-	$(PYTHON) scripts/spare_table.py $(FLOW_BUILD)/final.def --out doc/spare_cells.rst
+SPARE_DEF ?= $(FLOW_BUILD)/final.def
+
+spare-table: $(SPARE_DEF)
+	$(PYTHON) scripts/spare_table.py $(SPARE_DEF) --out doc/spare_cells.rst

@@ -35,15 +35,23 @@ def read_spares(path):
             raise TableError(f"{path}: spare cell {words[1]} is not placed")
         key = (match.group("unit"), int(match.group("cluster")))
         x, y = (int(value) / scale for value in placed.groups())
-        clusters.setdefault(key, []).append((words[2], x, y))
+        clusters.setdefault(key, []).append((words[2], x, y, words[1]))
     if not clusters:
         raise TableError(f"{path}: no spare cells (no component named spare_<unit>_<n>_<kind>)")
+
+    # A spare is in use once its output drives a net
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise TableError(f"{path}: no NETS section")
+    used = set(re.findall(r"\(\s*(spare_\S+)\s+(?:Y|X|Q|Q_N)\s*\)", nets.group(1)))
+    for key, cells in clusters.items():
+        clusters[key] = [(master, x, y, name in used) for master, x, y, name in cells]
     return clusters
 
 
 def cell_list(cells):
     counts = {}
-    for master, x, y in cells:
+    for master, x, y, used in cells:
         name = master.removeprefix("sg13g2_")
         counts[name] = counts.get(name, 0) + 1
     return ", ".join(name if count == 1 else f"{count} {name}" for name, count in sorted(counts.items()))
@@ -61,14 +69,16 @@ def table(path, clusters):
         "     - x (um)",
         "     - y (um)",
         "     - cells",
+        "     - in use",
     ]
     for (unit, cluster), cells in sorted(clusters.items()):
         lines += [
             f"   * - {unit}",
             f"     - {cluster}",
-            f"     - {min(x for master, x, y in cells):.2f}",
-            f"     - {min(y for master, x, y in cells):.2f}",
+            f"     - {min(cell[1] for cell in cells):.2f}",
+            f"     - {min(cell[2] for cell in cells):.2f}",
             f"     - {cell_list(cells)}",
+            f"     - {cell_list([cell for cell in cells if cell[3]]) or 'none'}",
         ]
     return "\n".join(lines) + "\n"
 
@@ -94,8 +104,9 @@ def main():
     for unit, cluster in clusters:
         units[unit] = units.get(unit, 0) + 1
     cells = sum(len(cells) for cells in clusters.values())
+    used = [f"{unit} {cluster}" for (unit, cluster), members in sorted(clusters.items()) if any(cell[3] for cell in members)]
     summary = ", ".join(f"{unit} {count}" for unit, count in sorted(units.items()))
-    print(f"spare_table: {len(clusters)} clusters of {cells} cells ({summary})", file=sys.stderr)
+    print(f"spare_table: {len(clusters)} clusters of {cells} cells ({summary}); in use: {', '.join(used) or 'none'}", file=sys.stderr)
     return 0
 
 
