@@ -8,7 +8,7 @@ CHECK_TIMEOUT ?= 600
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
 .PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift empty-layers test-scripts power-table spare-table density-table \
-	mask-compare
+	mask-compare mask-record
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -124,11 +124,17 @@ MASK_TOP ?= ocu
 MASK_MAP ?= $(FLOW_PLATFORM)/sg13g2.map
 MASK_LYP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASK_THREADS ?= $(THREADS)
+MASK_TSV ?= $(basename $(MASK_OUT)).tsv
 
 mask-compare:
-	@mkdir -p $(dir $(MASK_OUT))
+	@mkdir -p $(dir $(MASK_OUT)) $(dir $(MASK_TSV))
 	$(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(MASK_OLD) --new $(MASK_NEW) --top $(MASK_TOP) \
-	    --map $(MASK_MAP) --lyp $(MASK_LYP) --threads $(MASK_THREADS) --out $(MASK_OUT) --tsv $(basename $(MASK_OUT)).tsv
+	    --map $(MASK_MAP) --lyp $(MASK_LYP) --threads $(MASK_THREADS) --out $(MASK_OUT) --tsv $(MASK_TSV)
+
+# The comparison of release 1.2 with 1.3, for the run record of the change
+mask-record:
+	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(VIEWS_BUILD)/ocu.gds MASK_NEW=$(ECO_BUILD)/views/ocu.gds \
+	    MASK_OUT=runs/eco-1-masks.rst MASK_TSV=$(SCRIPTS_BUILD)/eco-1-masks.tsv
 
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
