@@ -6,10 +6,36 @@ The OCU is one flat hard macro of the IHP SG13G2 kit, ``ocu``, with a
 single clock (``clk``, 120 MHz), eight SRAM macros inside and its signal
 pins on Metal3 and Metal4. This page gives what the chip needs to place
 it, feed it, route to it and time it. The port functions are in "OCU
-interface" and the design in the specification. Unless a line names
-another run, every figure here comes from the layout of the release 1.1
-build (``runs/release-1.1.rst``), and the clock figures from the clock
-report on that layout.
+interface" and the design in the specification. Release 1.3, which the
+chip takes, is release 1.2 with one metal-only change (see "Release
+1.3" below). Outline, pins, supplies, keep-outs and the abstract are
+those of 1.2. Unless a line names another run, the figures here come
+from the 1.2 layout (``runs/release-1.2.rst``) and, where 1.3 moved them,
+from the 1.3 sign-off (``runs/eco-1.rst``).
+
+Release 1.3
+===========
+
+A result with the limit flag carries grade 7 in bits 2:0 (specification,
+section "Results"). The change was made in the metal layers alone, on
+spare cells that the 1.2 layout already holds, so every cell, the clock
+tree and the scan chains stay where they were. Seven spare gates (four
+NOR2 and three inverters) of the clusters ``back`` 17 and 26 now drive
+bits 2:0 of the result queue's input, and 16 nets were routed again on
+Metal2 and Metal3, with one neighbouring net moved by the router.
+
+The masks that differ from 1.2 are Via1, Metal2, Via2 and Metal3, with
+the fill on Metal2 and Metal3. Every other layer, the front end and
+Metal1 included, is the same shape for shape. ``make mask-compare``
+writes the comparison of the two GDS files layer by layer, and
+``runs/eco-1.rst`` holds it.
+
+The abstract (``views/eco1/ocu.lef``) equals 1.2's byte for byte. The
+timing models in ``views/eco1/`` differ from 1.2's by 6.4 ps at most
+(the ``m_axis_tready`` arcs at the slow corner), and the chip times 1.3
+with them. Of the 56 spare clusters, ``back`` 17 (two NOR2 and an inverter)
+and ``back`` 26 (two NOR2 and two inverters) are partly used and 54 are
+untouched. ``doc/spare_cells.rst`` lists what is left in each.
 
 Outline
 =======
@@ -84,7 +110,11 @@ Fill and density
 ================
 
 The block meets the kit's density rules on its own for every layer that
-it draws. The rows hold ``sg13g2_decap_4`` in every gap of four sites or
+it draws. Those rules judge a GDS as a whole die, so they run apart from
+the block's sign-off, in ``signoff/ocu_density.toml`` with ``--only
+drc``, on the filled GDS of 1.2 and of 1.3. Every density rule passes
+there except TM2.c, which asks for 25% TopMetal2 and fails, since the
+block draws none. The rows hold ``sg13g2_decap_4`` in every gap of four sites or
 more and plain fillers in the narrower ones. Activ filler squares fill
 the area that no instance covers, and metal fill the free tracks. The
 figures below are from ``make density-table`` on the hand-off GDS of
@@ -226,9 +256,11 @@ their positions.
 Views
 =====
 
-``make views`` writes every view into ``build/views`` from the final
-routed database. The abstract and the timing models are also committed
-under ``views/``, and sign-off holds them equal to a new build.
+``make eco-views`` writes every view of release 1.3 into
+``build/eco1/views`` from the changed routed database, and ``make views``
+those of 1.2 into ``build/views``. The abstract and the timing models of
+1.3 are also committed under ``views/eco1/`` and those of 1.2 under
+``views/``, and sign-off holds each set equal to a new build.
 
 =====================================  ===========================================
 view                                   contents

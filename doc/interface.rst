@@ -72,7 +72,10 @@ Result beats
 ------------
 
 The object result and frame summary formats are in the specification,
-section "Results". ``m_axis_tlast`` is high on the summary only.
+section "Results". ``m_axis_tlast`` is high on the summary only. From
+release 1.3 on, a result with the limit flag (bit 3) carries grade 7 in
+bits 2:0, so a scheduler that reads the grade alone diverts every limit
+piece. Earlier releases give the discriminant's grade there.
 
 What is seen at the ports
 =========================

@@ -398,6 +398,14 @@ bits        frame summary (``m_axis_tlast`` = 1)
 63          1
 ==========  ==============================================================
 
+A result with the limit flag carries grade 7, whatever the discriminant
+gave. A limit piece holds only part of its object, so its discriminant
+grades a fragment, and the scheduler diverts such a piece on the grade
+alone. Release 1.3 is the first to do this. In releases 1.0 to 1.2 the
+grade bits of a limit result hold the discriminant's grade. A result
+without the flag keeps the discriminant's grade, and the summary is
+unchanged.
+
 The object count includes limit closes. The line count includes every
 line end of the frame, also the one that the closing packet forces.
 

@@ -122,3 +122,114 @@ test-scripts``, which show the read-back and the project's checks refusing
 damaged inputs, ran on this layout outside the release run (17 of 17
 cases and 7 of 7 damaged views refused). ``.ci/run`` passed on a clean
 clone of the same commit in 4 minutes.
+
+Targets at release 1.1
+======================
+
+Until release 1.3 the README gave each release's figures in a column of
+its targets table. This is the column of release 1.1, from its release
+build, as it stood there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.1
+     - run
+   * - clock
+     - 120 MHz, 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV
+     - setup slack 0.717 ns (slow), hold slack 0.074 ns (fast)
+     - sign-off, both modes, three corners
+   * - scan shift
+     - 25 MHz
+     - setup slack 13.42 ns, hold slack 0.074 ns
+     - sign-off
+   * - power at the workload
+     - at most 45.0 mW (the 1.1 goal), typical corner
+     - 33.6 mW (clock 7.7, flops 18.2)
+     - sign-off (``power_mw`` goal from 1.1)
+   * - sustained throughput
+     - 0.95 pixel per cycle or more
+     - 0.9575 on the RTL and the final netlist
+     - bench ``workload``, sign-off ``gatesim``
+   * - peak throughput
+     - 1 pixel per cycle
+     - 1.0
+     - bench ``peak``
+   * - result latency
+     - 160 / LANES + 11 cycles (51 at 4 lanes)
+     - 50
+     - every bench run
+   * - pass-through latency
+     - exactly 2 cycles
+     - 2
+     - every bench run
+   * - item-7 loop slack
+     - not negative at any corner
+     - setup 1.415 ns (slow), 3.813 ns (typical), 5.251 ns (fast); hold 0.271, 0.176 and 0.107 ns
+     - ``make loop-slack`` on the routed database (1.0: typical corner after the release, commit 38460aa)
+   * - run accumulator slack
+     - not negative at any corner
+     - setup 1.393 ns (slow), 3.850 ns (typical), 5.253 ns (fast); hold 0.344, 0.217 and 0.137 ns
+     - ``make loop-slack`` on the routed database
+   * - static IR drop
+     - 3% per rail
+     - 0.069% (0.83 mV), the block's grid only
+     - sign-off, at the workload's power
+   * - DRC and LVS
+     - clean
+     - 0 markers on the filled GDS, LVS clean
+     - sign-off
+   * - outline
+     - 1.4:1, 52% starting utilization, at most 3,520,000 um2
+     - the same
+     - sign-off (``die_area_um2`` goal), ``make check_floorplan``
+   * - size
+     - about 31,000 cells (an estimate), at most 62,000 synthesized
+     - 44,616 synthesized, 56,348 placed (672 of them spares)
+     - sign-off ``size``; placed cells counted without fill, decap and macros
+   * - clock gates
+     - gate the groups that are idle most of the time
+     - 98 gates, 7,092 gated flops
+     - ``make clock-report``
+   * - spare cells and decoupling
+     - about 1% of the logic cells as spares; decap where DRC passes
+     - 56 clusters, 504 spare logic cells and 168 ties; 9,993 decap cells, 327 pF
+     - stage logs, ``doc/spare_cells.rst``
+   * - mutants and coverage
+     - 85% and 70% caught, 90% of lines and branches
+     - 29 of 30 and 20 of 20, 98.7% and 97.6%
+     - sign-off
+   * - density below TopMetal2
+     - the kit's rules on the filled GDS (from 1.2), TopMetal2 the chip's
+     - Activ 31.0%, not judged (``runs/density-baseline.rst``)
+     - sign-off ``drc`` with ``[decks] density``, ``make density-table``
+   * - register clock spread
+     - at most 0.20 ns at the slow corner (from 1.2); gates within 100 um of their registers
+     - 0.286 ns; farthest gate 284.1 um
+     - ``make clock-report``
+   * - hand-off views
+     - equal to a new build, models within 1%
+     - ``rebuilt`` passes; read-back worst 2.1 ps
+     - sign-off, ``make views-readback``
+
+The README's paragraphs on release 1.1, as they stood until release 1.3:
+
+**Release 1.1 is commit 913776d.** It adds clock gating on the register
+groups that are idle most of the time, spare cells and decoupling, on the
+outline, pins, macro places and grid of 1.0. Its release build gave
+SIGNOFF PASS (31 checks passed, with ``lock``, the testbench and cases
+included, ``record``, ``rebuilt`` and the power and outline goals judged),
+and the project's own checks passed (``runs/release-1.1.rst``). Its DEF is
+byte for byte that of the full sign-off, with the kit's extra DRC rules,
+that renewed ``runs/signoff.csv``. The power analysis and the
+before-and-after figures are in ``runs/power-recovery.rst``.
+
+Closed in release 1.1: the power goal (45.0 mW) with clock gates on nine
+more register groups, the power table and its prediction, the bench case
+for the pending fetch bits of every label slice (DR-33), the SRAM clocks
+chosen by arrival (``u_coef`` now sits with the other SRAMs), the clock
+report's gate figures in both modes, 56 clusters of spare cells, and
+327 pF of decoupling placed before routing, after the Metal1 fault that
+had kept it out was not seen on this layout (``runs/decap-m1b.rst``).

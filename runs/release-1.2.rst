@@ -170,3 +170,32 @@ Not run or not judged: dynamic drop, glitch power, the insides of the
 SRAMs, and the chip-level TopMetal2 density. The equivalence job with free
 registers ran on the netlist before the gate copies only
 (``tools/README.rst``).
+
+README text
+===========
+
+The README's paragraphs on release 1.2, as they stood until release 1.3:
+
+**Release 1.2 is commit 9cb4950.** It lays the base layers again on the same outline, pins,
+macro places and grid, as the base for later metal-only changes. Its rows
+are filled with decap and its free area with Activ filler, so that the
+block meets the kit's density rules below TopMetal2 on its own, its clock
+gates are copied to the centres of their registers, and its views add
+timing models of the scan shift mode. Its full sign-off, with the kit's
+extra DRC rules and the density rules, ended SIGNOFF OPEN: 29 checks
+passed, and the one open item is the TopMetal2 density rule, which asks
+for a layer that the block leaves to the chip. Its release build ended
+SIGNOFF FAIL on that item alone, since the release bars allow no open
+item, with 30 checks passed, ``record`` and the goals among them, and the
+project's own checks passed. The DEF of both builds is the same. The
+records and the before-and-after figures are in ``runs/release-1.2.rst``.
+
+Closed in release 1.2: the kit's density rules on the filled GDS for
+every layer that the block draws (Activ from 31.0% to 38.0% by decap in
+the rows and Activ filler in the free area), judged at every full and
+release sign-off; timing models of the scan shift mode at three corners;
+clock gates copied by region to the centres of their registers (farthest
+19.6 um against the plan's 100 um) and SRAM clocks on buffers of their
+own, which took the register clock spread at the slow corner from 0.286
+to 0.198 ns; the clock report's per-gate lines and bound; one detailed
+route procedure for stages 8 and 9 and the decap case.

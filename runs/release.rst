@@ -149,3 +149,108 @@ release layout (the same DEF, in a build of its own)::
     CLOCK_TREE typ register skew 0.121
 
 The slow and fast lines were the same as in the release run.
+
+Targets at release 1.0
+======================
+
+Until release 1.3 the README gave each release's figures in a column of
+its targets table. This is the column of release 1.0, from its release
+build, as it stood there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+     - run
+   * - clock
+     - 120 MHz, 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV
+     - setup slack 0.860 ns (slow), hold slack 0.080 ns (fast)
+     - sign-off, both modes, three corners
+   * - scan shift
+     - 25 MHz
+     - setup slack 13.06 ns, hold slack 0.080 ns
+     - sign-off
+   * - power at the workload
+     - at most 45.0 mW (the 1.1 goal), typical corner
+     - 56.5 mW (clock 13.0, flops 35.7)
+     - sign-off (``power_mw`` goal from 1.1)
+   * - sustained throughput
+     - 0.95 pixel per cycle or more
+     - 0.9575 on the RTL and the final netlist
+     - bench ``workload``, sign-off ``gatesim``
+   * - peak throughput
+     - 1 pixel per cycle
+     - 1.0
+     - bench ``peak``
+   * - result latency
+     - 160 / LANES + 11 cycles (51 at 4 lanes)
+     - 50
+     - every bench run
+   * - pass-through latency
+     - exactly 2 cycles
+     - 2
+     - every bench run
+   * - item-7 loop slack
+     - not negative at any corner
+     - setup 1.211 ns (slow), 3.687 ns (typical), 5.107 ns (fast); hold 0.245, 0.153 and 0.100 ns
+     - ``make loop-slack`` on the routed database (1.0: typical corner after the release, commit 38460aa)
+   * - run accumulator slack
+     - not negative at any corner
+     - setup 0.917 ns (slow), 3.530 ns (typical), 5.072 ns (fast); hold 0.405, 0.237 and 0.135 ns
+     - ``make loop-slack`` on the routed database
+   * - static IR drop
+     - 3% per rail
+     - 0.063% (0.75 mV), the block's grid only
+     - sign-off, at the workload's power
+   * - DRC and LVS
+     - clean
+     - 0 markers on the filled GDS, LVS clean
+     - sign-off
+   * - outline
+     - 1.4:1, 52% starting utilization, at most 3,520,000 um2
+     - 2217.12 x 1583.82 um (3,511,519 um2), fixed in the settings
+     - sign-off (``die_area_um2`` goal), ``make check_floorplan``
+   * - size
+     - about 31,000 cells (an estimate), at most 62,000 synthesized
+     - 49,948 synthesized, 60,891 placed
+     - sign-off ``size``; placed cells counted without fill, decap and macros
+   * - clock gates
+     - gate the groups that are idle most of the time
+     - 10 gates, 2,444 gated flops
+     - ``make clock-report``
+   * - spare cells and decoupling
+     - about 1% of the logic cells as spares; decap where DRC passes
+     - none
+     - stage logs, ``doc/spare_cells.rst``
+   * - mutants and coverage
+     - 85% and 70% caught, 90% of lines and branches
+     - 29 of 30 and 20 of 20, 98.7% and 97.6%
+     - sign-off
+   * - density below TopMetal2
+     - the kit's rules on the filled GDS (from 1.2), TopMetal2 the chip's
+     - Activ 30.8%, not judged
+     - sign-off ``drc`` with ``[decks] density``, ``make density-table``
+   * - register clock spread
+     - at most 0.20 ns at the slow corner (from 1.2); gates within 100 um of their registers
+     - 0.198 ns
+     - ``make clock-report``
+   * - hand-off views
+     - equal to a new build, models within 1%
+     - ``rebuilt`` passes; read-back worst 3.2 ps
+     - sign-off, ``make views-readback``
+
+The README's paragraphs on release 1.0, as they stood until release 1.3:
+
+**Release 1.0 is commit 3db5468.** Its release build gave SIGNOFF PASS
+(``runs/release.rst``). It still builds from that commit with the same
+locked files: the locked limits, testbench and cases equal that commit's
+own byte for byte, and ``lock``, ``design`` and ``bench`` pass in a clone
+of it beside them. Its whole release build was not repeated.
+
+Closed in release 1.0: every check of the sign-off command at 120 MHz,
+the hold recovery, the repair stage on extracted parasitics in every
+build, the fixed outline, the ``s_axis_tready`` rule and its check in
+every cycle, the three-link chain test, and equivalence with registers
+paired as well as free.
