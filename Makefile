@@ -18,6 +18,7 @@ SYNTH_DIR = build/synth
 EQ_DIR = build/eq
 SIM_DIR = build/sim
 FLOW_BUILD ?= build/flow
+BASE_SYNTH_DIR = build/synth
 ECO_BUILD ?= build/eco1
 ECO_SRC = $(ECO_BUILD)/src
 
