@@ -38,6 +38,7 @@ release 1.1            gated     sign-off    0.72    0      0.07    1/1/0/0    0
 gate regions (a to k)  gated     9           \-      0      \-      \-          0    \-           clock-gate-regions.rst
 full sign-off 1.2      gated     sign-off    0.89    0      0.09    0/0/3/0    0    1,826,066    release-1.2.rst
 metal-only change 1    patched   sign-off    0.89    0      0.09    0          0    1,826,066    eco-1.rst
+release 1.3            patched   sign-off    0.89    0      0.09    0          0    1,826,066    eco-1.rst
 =====================  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
@@ -55,7 +56,8 @@ placed by arrival, the spares, the decap and the scorer's lane registers
 of their own. The ``release 1.1`` row is the clean-clone build of commit
 913776d and equals it. The ``patched`` netlist is the 1.2 routed netlist
 with seven spare gates wired in, whose only route is the change's own
-incremental one (overflow 0).
+incremental one (overflow 0). The ``release 1.3`` row is the clean-clone
+build of commit 1c1d609 and equals it.
 
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.

@@ -167,6 +167,16 @@ What failed on the way
 * The new case first ran as a thirteenth bench run, and sign-off's design
   check allows twelve. It now runs second in the ``backpressure`` run.
 
+* The first release build (commit 3f1309b) gave SIGNOFF PASS for both
+  configurations and the density runs open on TM2.c alone, but make
+  stopped in the project's own checks. Its equivalence of the changed
+  netlist runs an inner make with ``SYNTH_DIR`` set to the patched
+  synthesis, and the rule that lists the changed registers read its
+  netlist from ``SYNTH_DIR``. That make found the list out of date,
+  compared the patched synthesis with the patched RTL, and stopped as it
+  must when nothing differs. The rule now reads the base synthesis from a
+  folder of its own.
+
 Not run here: the kit's extra DRC rules in the release build (the full
 sign-off ran them), dynamic drop, and the insides of the SRAMs.
 
@@ -174,3 +184,35 @@ Masks
 =====
 
 .. include:: eco-1-masks.rst
+
+Release build
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+1c1d609, beside a copy of the locked files and with an empty ``HOME``,
+took 47 minutes. Both DEF files equal those of the runs above (MD5
+da05e273 for 1.2, 60c8f43d for 1.3)::
+
+    SIGNOFF PASS ocu: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ocu_eco1: 32 passed; not applicable: levels, faults
+    OPEN  drc          3 of 4 items passed, 819 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1108.56, 791.91) in ocu [open: tool: ...]
+    OPEN  drc          3 of 4 items passed, 812 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1108.56, 791.91) in ocu [open: tool: ...]
+    SCAN_SIM PASS chains 8 flops 9260
+    RESET_CHECK PASS after 44 cycles
+    LOOP_SLACK_RESULT PASS
+    CLOCK_REPORT PASS
+    EMPTY_LAYERS PASS
+    VIEWS_READBACK PASS
+    equivalence of build/eco1/flow/final.v, paired registers: exit 0
+    MASK_COMPARE DONE: 6 of 159 layers differ, hierarchy differs; build/eco1/mask_compare.rst
+
+``record`` passed 22 of 22 figures in both configurations. The release
+bars leave the kit's extra DRC rules out, and the full sign-off above ran
+them. ``.ci/run`` passed on clean clones of commits 3f1309b and 1c1d609
+(5 and 4 minutes). ``make test-scripts`` refused all 24 damaged inputs,
+the new patch with a register missing and the GDS with a Metal2 box among
+them. In clones of commits 3db5468, 913776d and 9cb4950 beside the locked
+files, ``lock``, ``design`` and ``bench`` passed, so releases 1.0 to 1.2
+still build from their commits.
