@@ -8,7 +8,8 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(FLOW_SDC) $(wildcard constraints/ocu_ports.sdc)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(FLOW_SDC) $(wildcard constraints/ocu_ports.sdc constraints/ocu_func_body.sdc) \
+	$(FLOW_OVERRIDES)
 
 # A stage runs its script, the first prerequisite, and keeps its log beside its checkpoint.
 # Its outputs are removed first, so a failed stage leaves none behind.
@@ -121,11 +122,12 @@ test_flow_traps: $(FLOW_NETLIST)
 
 # Picture of the routed layout, and a small copy of it for the repository
 PICTURE_BUILD ?= $(FLOW_BUILD)
+PICTURE_OUT ?= runs/layout.png
 
 .PHONY: layout_picture
 layout_picture: $(PICTURE_BUILD)/final.def
 	FLOW_BUILD=$(PICTURE_BUILD) FLOW_PICTURE_DEF=$(PICTURE_BUILD)/final.def QT_QPA_PLATFORM=offscreen timeout 600 \
 	    $(OPENROAD) -gui -no_splash $(CURDIR)/flow/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1
 	@test -s $(PICTURE_BUILD)/layout.png
-	convert $(PICTURE_BUILD)/layout.png -resize 800x800 -colors 128 runs/layout.png
-	@test $$(stat -c %s runs/layout.png) -lt 300000 || { echo "runs/layout.png is over 300 KB"; exit 1; }
+	convert $(PICTURE_BUILD)/layout.png -resize 800x800 -colors 128 $(PICTURE_OUT)
+	@test $$(stat -c %s $(PICTURE_OUT)) -lt 300000 || { echo "$(PICTURE_OUT) is over 300 KB"; exit 1; }

@@ -75,7 +75,7 @@ $(VIEWS_BUILD)/ocu.gds: flow/views_gds.py $(VIEWS_BUILD)/ocu_unfilled.gds $(VIEW
 # OCU_VIEWS=1. A model writer that counts the clock port's driver into every arc would otherwise
 # shift them all, though the present layout tool writes the same models either way.
 VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/views_post.py flow/settings.tcl flow/common.tcl \
-	constraints/ocu_ports.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
+	constraints/ocu_ports.sdc constraints/ocu_func_body.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
 
 $(VIEWS_LIBS): $(VIEWS_BUILD)/ocu_%.lib: $(VIEWS_TIMING_INPUTS) $(SDC_FUNC)
 	$(call views_run,flow/views_timing.tcl,$(VIEWS_BUILD)/timing_$*.log,OCU_VIEWS=1 VIEWS_CORNER=$* VIEWS_SDC=$(SDC_FUNC) VIEWS_LIBRARY=ocu_$*)
@@ -87,12 +87,19 @@ $(VIEWS_SHIFT_LIBS): $(VIEWS_BUILD)/ocu_shift_%.lib: $(VIEWS_TIMING_INPUTS) $(SD
 	$(PYTHON) flow/views_post.py lib --source $(VIEWS_BUILD)/written/ocu_shift_$*.lib --out $@ \
 	    --note "Scan shift mode at 25 MHz (scan_mode high, scan_en timed) at $*, on nominal parasitics, since the platform's rules hold one RC model"
 
-# Hand-off constraints, one session for each mode, with every value written out
-$(VIEWS_BUILD)/ocu_%.sdc: flow/views_sdc.tcl flow/views_post.py flow/settings.tcl flow/common.tcl constraints/ocu_%.sdc \
-	    constraints/ocu_ports.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
-	$(call views_run,flow/views_sdc.tcl,$(VIEWS_BUILD)/sdc_$*.log,VIEWS_SDC=constraints/ocu_$*.sdc)
-	$(PYTHON) flow/views_post.py sdc --source $(VIEWS_BUILD)/written/ocu_$*.sdc --out $@ \
-	    --note "Mode $* from constraints/ocu_$*.sdc, read on the routed layout with its clock tree"
+# Hand-off constraints, one session for each mode, with every value written out. Each mode takes
+# the SDC that the layout was timed with, so a speed grade's views carry its own period.
+VIEWS_MODE_SDC_func = $(SDC_FUNC)
+VIEWS_MODE_SDC_shift = $(SDC_SHIFT)
+
+define views_sdc_rule
+$(VIEWS_BUILD)/ocu_$(1).sdc: flow/views_sdc.tcl flow/views_post.py flow/settings.tcl flow/common.tcl $(VIEWS_MODE_SDC_$(1)) \
+	    constraints/ocu_ports.sdc constraints/ocu_func_body.sdc $(VIEWS_SOURCE) $(VIEWS_BUILD)/ocu.spef
+	$$(call views_run,flow/views_sdc.tcl,$(VIEWS_BUILD)/sdc_$(1).log,VIEWS_SDC=$(VIEWS_MODE_SDC_$(1)))
+	$(PYTHON) flow/views_post.py sdc --source $(VIEWS_BUILD)/written/$(notdir $(VIEWS_MODE_SDC_$(1))) --out $$@ \
+	    --note "Mode $(1) from $(VIEWS_MODE_SDC_$(1)), read on the routed layout with its clock tree"
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
 
 # The abstract and the timing models of both modes are committed, and sign-off holds them equal to a new build.
 views-commit: $(VIEWS_BUILD)/ocu.lef $(VIEWS_LIBS) $(VIEWS_SHIFT_LIBS)

@@ -7,6 +7,15 @@ design = "design.json"
 flow = "build/flow"
 views = "build/views"
 
+# Modes of the 120 MHz part
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_shift.sdc"]
+
 [files]
 synth = "build/synth/ocu.v"
 def = "$flow/final.def"

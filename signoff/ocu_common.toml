@@ -1,12 +1,5 @@
-# Modes, memories, scan and reset of the OCU, shared by the base layout and its metal-only changes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ocu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ocu_shift.sdc"]
+# Memories, scan, reset and power of the OCU, shared by every part and change of it. The modes are
+# each configuration's own, because the speed grades time the functional mode at their own period.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

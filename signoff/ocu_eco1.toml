@@ -7,6 +7,15 @@ base = "build/flow"
 flow = "build/eco1/flow"
 views = "build/eco1/views"
 
+# Modes of the 120 MHz part
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_shift.sdc"]
+
 # The patched RTL's synthesis, and the changed layout with its hand-off GDS
 [files]
 synth = "build/eco1/synth/ocu.v"
