@@ -19,7 +19,7 @@ SRAM_LIBS = $(foreach size,$(SRAM_SIZES),$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1
 SYNTH_ENV = PDK_ROOT=$(PDK_ROOT) TOP=$(TOP) RTL_FILES='$(RTL_FILES)' RTL_INC='$(RTL_INC)' \
 	SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS)
 
-$(SYNTH_DIR)/ocu.v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) constraints/ocu_ports.sdc
+$(SYNTH_DIR)/ocu.v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) constraints/ocu_ports.sdc constraints/ocu_func_body.sdc
 	@test -n "$(TOP)" || { echo "$(DESIGN_JSON) names no top"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) /usr/bin/time -f '%e s' -o $(SYNTH_DIR)/time.txt \
