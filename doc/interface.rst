@@ -91,9 +91,12 @@ only waiting for pixels it stays high, so beats can arrive every cycle.
 it stays high, with the data unchanged, until ``m_axis_tready`` takes the
 beat. Results leave in close order. While ``m_axis_tready`` is high, a
 result leaves at most 160 / ``LANES`` + 11 cycles after its scoring
-starts. With ``m_axis_tready`` low for long, the result queue fills, the
-scorer stops, the close queue fills and finally ``s_axis_tready`` falls.
-No result is lost or reordered.
+starts. Its scoring starts a few cycles later when an empty record (left
+by an exact pixel limit) was closed just ahead of it, because the scorer
+fetches and drops that record first. The specification gives the cycles
+in its section "Result latency". With ``m_axis_tready`` low for long, the
+result queue fills, the scorer stops, the close queue fills and finally
+``s_axis_tready`` falls. No result is lost or reordered.
 
 ``raw_out`` equals ``raw_in`` of two cycles earlier in every cycle,
 during and after reset as well, because neither stage has a reset.

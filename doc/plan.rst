@@ -354,22 +354,35 @@ The record is complete in the feature buffer 2 cycles after the fetch when
 it still sits in the last-record registers, and 4 cycles after the fetch
 when it is read from the macros. The lanes first take features 6 cycles
 after the fetch, so the depth is the same in both cases. An empty record
-(after an exact pixel limit) is recognized when its word 1 loads, and the
-scorer then drops it before the first issue.
+(after an exact pixel limit) is recognized when its word 1 loads. The
+scorer then drops it before the first issue, goes back to idle and asks
+for the next record.
 
 Several things can add to the depth, and none of them is part of scoring.
 A matcher that is still busy with the line's runs or with an earlier line
 end takes the token late. Closes already in the close queue are fetched and
-scored first, one object at a time. A fetch waits for the sequencer's
-current command to end, and the scorer takes the next fetch only after its
-result has entered the result queue. The testbench therefore times only the
-first close at the end of a run-free line of at least 256 pixels, whose
-previous result beat was taken before the closing beat was accepted, with
-``m_axis_tready`` high throughout. For those it takes the edge at which
-``m_axis_tvalid`` is first seen high, less the edge at which the closing
-beat was accepted, less ``CLOSE_DEPTH``. Because both parts are fixed,
-the result must equal ceil(160 / ``LANES``) + 10 exactly, so a cycle more
-or less fails even while the bound still holds.
+scored first, one object at a time. Every empty record closed ahead of a
+result adds its load time and one cycle each in idle and request, which is
+6 cycles when it is read from the macros and 4 when it still sits in the
+last-record registers. A fetch waits for the sequencer's current command
+to end, and the scorer takes the next fetch only after its result has
+entered the result queue. The testbench therefore times only the first
+close at the end of a run-free line of at least 256 pixels, and only when
+that close gives a result and the previous result beat was taken before
+the closing beat was accepted, with ``m_axis_tready`` high throughout. For
+those it takes the edge at which ``m_axis_tvalid`` is first seen high,
+less the edge at which the closing beat was accepted, less
+``CLOSE_DEPTH``. Because both parts are fixed, the result must equal
+ceil(160 / ``LANES``) + 10 exactly, so a cycle more or less fails even
+while the bound still holds.
+
+For example, take a body that reaches exactly 65,535 pixels with the run
+of its last line, and a small object with a higher label that ends on the
+same line. The run-free line after them closes the body's empty record
+first, so at four lanes the small object's result is valid 69 cycles after
+the closing beat, or 67 when the body was the last record written. The
+testbench does not time it, and it still meets the bound, which counts
+from the first coefficient read of the small object's own record.
 
 Results
 =======

@@ -77,3 +77,17 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/fina
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FLOW)/final.def
+
+# The case limit_0 of release 1.3 (an exact-limit empty record closed first by a run-free line),
+# written by the 1.2 model and run alone in a limit run on the 1.2 RTL
+EMPTY_LIMIT_DIR = $(SIM_DIR)/empty_limit
+EMPTY_LIMIT_CASE = $(EMPTY_LIMIT_DIR)/cases/limit_0
+
+$(EMPTY_LIMIT_CASE).in $(EMPTY_LIMIT_CASE).out &: model/gen_cases.py model/ocu_model.py
+	python3 model/gen_cases.py --only limit_0 --out $(EMPTY_LIMIT_DIR)/cases
+
+.PHONY: bench-empty-limit
+bench-empty-limit: $(EMPTY_LIMIT_CASE).in $(EMPTY_LIMIT_CASE).out
+	$(MAKE) --no-print-directory bench DESIGN_JSON=design.json SIM_DIR=$(EMPTY_LIMIT_DIR) \
+	    BENCH_RUNS='echo +test=limit +cases=$(EMPTY_LIMIT_DIR)/cases'
+	@grep -q '^case limit_0: ' $(EMPTY_LIMIT_DIR)/bench/*.log || { echo "limit_0 did not run"; exit 1; }

@@ -9,7 +9,7 @@
  FEATURES = BANDS + CLASSES
  COEF_WORDS = 42
  ACC_BITS = 49
-@@ -470,6 +472,10 @@
+@@ -469,6 +471,10 @@
          if scores.count(scores[grade]) > 1:
              self.ties += 1
          self.objects += 1
@@ -90,23 +90,28 @@
  def case_overflow():
      case = Case("overflow", 105)
      case.setup("full_range", 2048, 0, seed=15)
-@@ -811,7 +872,7 @@
+@@ -835,10 +896,10 @@
  
  CASES = [case_workload, case_peak, case_shapes, case_limit, case_overflow, case_config,
           case_backpressure, case_reset, case_random1, case_random2,
 -         case_pending]
-+         case_pending, case_limit_grade]
++         case_pending, case_limit_grade, case_empty_limit]
+ 
+ # Cases that only --only writes, which the set in tests/cases leaves out
+-ON_REQUEST = [case_empty_limit]
++ON_REQUEST = []
  
  
  # Files
-@@ -868,8 +929,8 @@
-                 path.write_text(text)
+@@ -908,8 +969,9 @@
+         return
  
      print(f"total beats {total_beats}, grade wins {grade_wins}, tied results {ties}")
 -    if total_beats > 400_000:
 -        raise SystemExit("more than 400,000 beats in all")
-+    if total_beats > 450_000:
-+        raise SystemExit("more than 450,000 beats in all")
++    # An exact limit needs 65,535 pixels in one object, so limit_0 alone adds 66,351 beats
++    if total_beats > 520_000:
++        raise SystemExit("more than 520,000 beats in all")
      if min(grade_wins) == 0 or ties == 0:
          raise SystemExit("some grade never wins, or no result ties")
      if stale:

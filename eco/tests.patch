@@ -46,8 +46,8 @@
  
  
  def test_limit_close_waits_behind_queued_closes():
-@@ -431,6 +431,43 @@
-     assert [item.kind for item in outputs[1:6]] == [4, 4, 4, m.KIND_LIMIT, m.KIND_EMPTY_LINE]
+@@ -470,6 +470,43 @@
+     assert all(item.kind != m.KIND_EMPTY_LINE for item in model.outputs)
  
  
 +# Limit grade
@@ -90,7 +90,7 @@
  # Scorer
  
  def test_bias_scales_an_unsigned_count_dr9():
-@@ -504,7 +541,8 @@
+@@ -543,7 +580,8 @@
  
  
  def test_checksum_frames_give_grade_zero():
@@ -100,7 +100,7 @@
      graded = 0
      for case_function in gen_cases.CASES:
          case = case_function()
-@@ -513,7 +551,7 @@
+@@ -552,7 +590,7 @@
          for tuser, tlast, data in case.expanded():
              model.step(tuser, tlast, data)
              for item in model.outputs[seen:]:
@@ -111,7 +111,19 @@
              seen = len(model.outputs)
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -105,7 +105,15 @@
+@@ -29,8 +29,9 @@
+ ====  ========================================  ===================================
+ kind  output                                    beat
+ ====  ========================================  ===================================
+-0     first result at the end of a line of at   the beat that ends the line
+-      least 256 pixels that had no run
++0     first close at the end of a line of at    the beat that ends the line
++      least 256 pixels that had no run, when
++      that close gives a result
+ 1     limit close                               the beat that ends the run whose
+                                                 command caused it (the first belt
+                                                 pixel after the run, or the
+@@ -105,7 +106,23 @@
                                          queued, and is allocated again at once
  ============  =======  =======  ======  ====================================================
  
@@ -124,11 +136,19 @@
 +nine carry grade 7, and each lies between two one-pixel results without
 +the flag, which keep their grades of 1 to 6.
 +
-+The set holds 443,627 beats. Five coefficient sets are used: full-range
++``limit_0`` (66,351 beats, 2 results, 2 frames) is run after ``limit`` in
++the same test, with ``m_axis_tready`` high. A body of 255 pixels a line
++reaches exactly 65,535 with the run of its last line, and a one-pixel
++object opens two pixels to its right on that line. The run-free line of
++257 pixels that follows closes the body's empty record first and then the
++small object. The block fetches and drops the empty record ahead of the
++small object's record, so that result has kind 4 and is not timed.
++
++The set holds 509,978 beats. Five coefficient sets are used: full-range
  random values, one that follows the dominant class, one with equal grades
  (3 with 4, 6 with 7, the rest at zero), one in which the bias decides, and
  the checksum set below. Every grade wins in some case, and 453 results
-@@ -133,8 +141,9 @@
+@@ -133,8 +150,9 @@
  go to the lower grade. A band sum that is too high gives grade 1 and one
  too low grade 2, and a class count too high or too low gives grade 3 or 4.
  The levels vary between frames, often near 4095, with their sum kept
@@ -140,7 +160,7 @@
  
  Workload
  ========
-@@ -166,8 +175,7 @@
+@@ -166,8 +184,7 @@
  
  The line number wrap at 65,536 and the saturation of the summary counts
  would need more than 65,535 lines or results in one frame, which is far

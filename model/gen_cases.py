@@ -809,9 +809,36 @@ def case_pending():
     return case
 
 
+def case_empty_limit():
+    case = Case("limit_0", 111)
+    width = 257
+    case.setup("bias", width, 0, seed=27)
+    body = case.pixel(3, level=4095)
+    dot = case.pixel(6, level=300)
+    belt = case.pixel(0, level=20)
+
+    # A body of 255 pixels a line reaches exactly 65,535 with the run of its last line, and
+    # a dot two pixels to its right opens on that line. The dot is the last record written,
+    # so the body's empty record is read back from the macros.
+    run = 255
+    lines = m.PIXEL_LIMIT // run
+    assert lines * run == m.PIXEL_LIMIT
+    for _ in range(lines - 1):
+        case.line([(body, run), (belt, width - run)])
+    case.line([(body, run), (belt, 1), (dot, 1)])
+
+    # The run-free line closes the body's empty record first and then the dot
+    case.line([(belt, width)])
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_peak, case_shapes, case_limit, case_overflow, case_config,
          case_backpressure, case_reset, case_random1, case_random2,
          case_pending]
+
+# Cases that only --only writes, which the set in tests/cases leaves out
+ON_REQUEST = [case_empty_limit]
 
 
 # Files
@@ -836,6 +863,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=CASE_DIR)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    parser.add_argument("--only", metavar="NAME",
+                        help="write or compare just the case NAME, also one that the set leaves out")
     args = parser.parse_args()
 
     grade_wins = [0] * m.GRADES
@@ -843,8 +872,12 @@ def main():
     total_beats = 0
     stale = []
     print(f"{'case':14s} {'records':>8s} {'beats':>8s} {'results':>8s} {'summaries':>9s} {'in bytes':>9s}")
-    for case_function in CASES:
+    for case_function in (CASES + ON_REQUEST) if args.only else CASES:
         case, model = build(case_function)
+        if args.only and case.name != args.only:
+            continue
+        if case_function in ON_REQUEST and args.out == CASE_DIR and not args.check:
+            raise SystemExit(f"{case.name} is not one of the cases in {CASE_DIR}, so give --out")
         text_in = format_in(case.records)
         text_out = format_out(model.outputs)
         for index in range(m.GRADES):
@@ -866,6 +899,13 @@ def main():
             else:
                 path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
+
+    if args.only:
+        if total_beats == 0:
+            raise SystemExit(f"no case {args.only}")
+        if stale:
+            raise SystemExit(f"out of date: {' '.join(stale)}")
+        return
 
     print(f"total beats {total_beats}, grade wins {grade_wins}, tied results {ties}")
     if total_beats > 400_000:

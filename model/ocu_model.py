@@ -439,8 +439,10 @@ class Ocu:
         kind = KIND_EMPTY_LINE if quiet else KIND_LINE_END
         for label in range(LABELS):
             if self.state[label] == LIVE and not self.continued[label]:
-                if self._close(label, kind, index):
-                    kind = KIND_LINE_END
+                # An empty record left by an exact limit gives no result, but its fetch still
+                # delays the next close, so only the line's first close is timed.
+                self._close(label, kind, index)
+                kind = KIND_LINE_END
                 self.stats["closes"] += 1
             elif self.state[label] == MERGED and self.free_at[label] == self.tokens:
                 self.state[label] = FREE
@@ -454,14 +456,11 @@ class Ocu:
         self._new_stats()
 
     def _close(self, label, kind, index):
-        """Close a live label; return True when it gave a result."""
         record = self.records[label]
         self.state[label] = FREE
         self.records[label] = Record()
-        if record.pixels == 0:
-            return False
-        self._emit_result(record, 0, self.last_line[label], kind, index)
-        return True
+        if record.pixels > 0:
+            self._emit_result(record, 0, self.last_line[label], kind, index)
 
     def _emit_result(self, record, limit, last_line, kind, index):
         scores = grade_scores(self.coef, record)

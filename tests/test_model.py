@@ -431,6 +431,45 @@ def test_limit_close_waits_behind_queued_closes():
     assert [item.kind for item in outputs[1:6]] == [4, 4, 4, m.KIND_LIMIT, m.KIND_EMPTY_LINE]
 
 
+# Run-free line of 257 pixels after a body that reaches 65,535 with its last run. Label 0 closes
+# first: the body's empty record when the body opens first, else a column at x = 0.
+EMPTY_FIRST = [[(0, 254)]] * 256 + [[(0, 254), (256, 256)], []]
+COLUMN_FIRST = [[(0, 0), (2, 256)]] * 257 + [[]]
+
+
+@pytest.mark.parametrize("lines, pixels, kind", [
+    (EMPTY_FIRST, [65535, 1], m.KIND_LINE_END),
+    (COLUMN_FIRST, [65535, 257], m.KIND_EMPTY_LINE),
+], ids=["empty_first", "column_first"])
+def test_quiet_line_is_timed_only_when_its_first_close_gives_a_result(lines, pixels, kind):
+    outputs = m.run(limit_frame(lines, width=257) + end_frame())
+    assert [item["pixels"] for item in results(outputs)] == pixels
+    assert [item.kind for item in outputs[1:3]] == [m.KIND_LIMIT, kind]
+
+
+def test_limit_0_closes_an_empty_record_first_on_a_quiet_line():
+    closes = []
+
+    class Ocu(m.Ocu):
+        def _close(self, label, kind, index):
+            if kind != m.KIND_FRAME_END:
+                closes.append((index, self.line_runs, self.x + 1, self.records[label].pixels))
+            super()._close(label, kind, index)
+
+    model = Ocu()
+    for beat in gen_cases.case_empty_limit().expanded():
+        model.step(*beat)
+    limits = [m.unpack_result(item.data)["pixels"] for item in model.outputs if item.kind == m.KIND_LIMIT]
+    assert limits == [m.PIXEL_LIMIT]
+
+    # The line's first close is the empty record, and a result follows it untimed
+    beat, runs, width, pixels = closes[0]
+    assert runs == 0 and width >= m.QUIET_LINE_PIXELS and pixels == 0
+    assert len(closes) == 2 and closes[1][0] == beat and closes[1][3] > 0
+    assert [item.kind for item in model.outputs if item.beat == beat] == [m.KIND_LINE_END]
+    assert all(item.kind != m.KIND_EMPTY_LINE for item in model.outputs)
+
+
 # Scorer
 
 def test_bias_scales_an_unsigned_count_dr9():
