@@ -110,7 +110,7 @@ eco-own-checks: $(ECO_FLOW)/final.odb
 	@status=0; \
 	$(MAKE) own-checks SCRIPTS_BUILD=build/scripts-eco1 VIEWS_BUILD=$(ECO_VIEWS) RESET_RTL="$(ECO_RTL_FILES)" \
 	    SCAN_NETLIST=$(ECO_FLOW)/final.v RESET_NETLIST=$(ECO_FLOW)/final.v LOOP_DB=$(ECO_FLOW)/final.odb \
-	    CLOCK_DB=$(ECO_FLOW)/final.odb || status=1; \
+	    CLOCK_DB=$(ECO_FLOW)/final.odb LOOP_DESIGN=$(ECO_DESIGN) CLOCK_DESIGN=$(ECO_DESIGN) || status=1; \
 	$(MAKE) eq DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth EQ_NETLIST=$(ECO_FLOW)/final.v \
 	    EQ_JOBS=paired EQ_DIR=$(ECO_BUILD)/eq || status=1; \
 	$(MAKE) mask-compare MASK_OLD=$(VIEWS_BUILD)/ocu.gds MASK_NEW=$(ECO_VIEWS)/ocu.gds \

@@ -154,6 +154,15 @@ set clock_root_buffer sg13g2_buf_16
 set sram_clock_lead ""
 # Arrival of an SRAM's clock against the registers' mean at the slow corner, in ns
 set sram_clock_window {-0.30 -0.15}
+# The same offset in the routed layout, bounded by macro class as the specification derives it.
+# The window above is only the target at placement.
+set sram_clock_bounds [dict create \
+    RM_IHPSG13_1P_512x64_c2_bm_bist {-0.45 0.00} \
+    RM_IHPSG13_1P_256x32_c2_bm_bist {-0.45 0.00} \
+    RM_IHPSG13_1P_256x16_c2_bm_bist {-0.45 0.00} \
+    RM_IHPSG13_1P_64x64_c2_bm_bist {-0.45 0.00}]
+# Highest clock spread over the registers at the slow corner, in ns, from the specification
+set register_spread_bound 0.20
 # Distances in um within which a feed net's driver is looked for, nearest first, to keep the
 # SRAM's clock wire and its slew short
 set sram_feed_radii {250 400 100000}

@@ -237,7 +237,39 @@ foreach row $sram_rows {
         $driver [format %.1f $driver_distance] $leaf $leaf_distance]
 }
 
+# SRAM clock windows
+# Each SRAM's offset from the mean of every register clock pin at the slow corner is held to the
+# bounds of its macro class. Misses are judged at the end, with the other bounds.
+set window_corner slow
+if {[lsearch -exact $corners $window_corner] < 0} {
+    fail "no $window_corner corner for the SRAM clock windows"
+}
+if {![info exists sram_clock_bounds] || [catch {dict size $sram_clock_bounds}]} {
+    fail "the settings give no sram_clock_bounds dictionary"
+}
+set register_mean [lindex [arrival_spread $window_corner [dict values $register_pins]] 2]
+set window_faults {}
+foreach sram $srams {
+    set master [[[$block findInst $sram] getMaster] getName]
+    if {![dict exists $sram_clock_bounds $master]} {
+        fail "sram_clock_bounds gives no window for $master ($sram)"
+    }
+    lassign [dict get $sram_clock_bounds $master] low high
+    if {![string is double -strict $low] || ![string is double -strict $high] || $low >= $high} {
+        fail "sram_clock_bounds gives '[dict get $sram_clock_bounds $master]' for $master, not a window in ns"
+    }
+    set offset [expr {[clock_arrival $window_corner [get_pins $sram/$sram_clock_pin]] - $register_mean}]
+    puts [format "SRAM_WINDOW %s %s offset %+.3f window %s..%s" $sram $master $offset $low $high]
+    if {$offset < $low || $offset > $high} {
+        lappend window_faults [format "%s (%s) is clocked %+.3f ns from the registers' mean at %s, outside the window %s..%s ns" \
+            $sram $master $offset $window_corner $low $high]
+    }
+}
+
 # Skew over every sink and over the registers alone
+if {![info exists register_spread_bound] || ![string is double -strict $register_spread_bound] || $register_spread_bound <= 0} {
+    fail "the settings give no register_spread_bound in ns"
+}
 set is_register {}
 foreach pin $sinks {
     lappend is_register [expr {![is_macro [$pin instance]]}]
@@ -255,7 +287,12 @@ foreach corner $corners {
         set arrival
     }]
     set spread [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
-    puts [format "CLOCK_TREE %s register skew %.3f" $corner $spread]
+    if {$corner eq $window_corner} {
+        set register_spread $spread
+        puts [format "CLOCK_TREE %s register skew %.3f bound %s" $corner $spread $register_spread_bound]
+    } else {
+        puts [format "CLOCK_TREE %s register skew %.3f" $corner $spread]
+    }
 }
 
 # Buffers of the tree
@@ -464,10 +501,19 @@ if {$fanout > $max_buffer_fanout} {
     fail "a clock buffer drives $fanout loads, over $max_buffer_fanout"
 }
 
-# The bound is judged after every other check, so that a layout that misses it still prints all
-# its figures and stops on any other fault first.
+# The bounds are judged after every other check, so that a layout that misses one still prints
+# all its figures and stops on any other fault first.
 if {$far_distance > $gate_bound} {
     fail [format "clock gate %s sits %.1f um from the centre of its registers, over the bound of %s um" \
         $far_gate $far_distance $gate_bound]
+}
+foreach fault $window_faults {
+    puts "$check_name: $fault"
+}
+if {[llength $window_faults] > 0} {
+    fail "[llength $window_faults] SRAM clocks outside their window"
+}
+if {$register_spread > $register_spread_bound} {
+    fail [format "the registers' clock spread of %.3f ns at %s exceeds %s ns" $register_spread $window_corner $register_spread_bound]
 }
 puts "$result_tag PASS"

@@ -18,6 +18,12 @@ proc required_file {variable} {
     return $::env($variable)
 }
 
+# Settings of a speed grade, over the team's own
+if {[info exists ::env(TIMING_OVERRIDES)] && $::env(TIMING_OVERRIDES) ne ""} {
+    source [required_file TIMING_OVERRIDES]
+    puts "$check_name: settings from $::env(TIMING_OVERRIDES)"
+}
+
 set db_file [required_file TIMING_DB]
 set sdc [required_file TIMING_SDC]
 puts "$check_name: $db_file with $sdc"
@@ -60,6 +66,34 @@ tee -variable sdc_log [list read_sdc $sdc]
 if {[regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\]} $sdc_log] > 0} {
     fail "warnings while reading $sdc"
 }
+
+# Clock period
+# The period is held to the one that the design file or the limits give, because the checks time
+# whatever SDC they are handed. A 133 MHz layout read with the 120 MHz SDC would pass on slack
+# that it does not have.
+set sdc_clock [get_clocks -quiet clk]
+if {[llength $sdc_clock] != 1} {
+    fail "$sdc defines no clock clk, so its period cannot be checked"
+}
+set period [get_property $sdc_clock period]
+if {![string is double -strict $period]} {
+    fail "clock clk in $sdc has the period '$period', not a number"
+}
+foreach variable {TIMING_PERIOD_NS TIMING_PERIOD_SOURCE} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        fail "$variable is not set, so the clock period cannot be checked"
+    }
+}
+set expected_period $::env(TIMING_PERIOD_NS)
+set period_source $::env(TIMING_PERIOD_SOURCE)
+puts "$check_name: period [format %.3f $period] ns from $sdc, expected $expected_period ns from $period_source"
+if {![string is double -strict $expected_period] || !($expected_period > 0 && $expected_period < Inf)} {
+    fail "TIMING_PERIOD_NS is '$expected_period', not a clock period in ns"
+}
+if {abs($period - $expected_period) > 0.0005} {
+    fail "period mismatch: clock clk is [format %.3f $period] ns in $sdc, but $period_source gives $expected_period ns"
+}
+
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     puts "$check_name: clock propagated"

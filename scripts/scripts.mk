@@ -55,11 +55,15 @@ reset-check-netlist:
 	$(call reset_run,netlist,$(RESET_NETLIST))
 
 # Timing checks on a layout database, run by the router's Tcl
-# A run passes when the router exits cleanly and the script reports PASS.
+# A run passes when the router exits cleanly and the script reports PASS. The eighth argument is a
+# command that prints the clock period that the SDC must give, and the ninth names its source.
 define timing_run
 	$(if $(PNR),,$(error PNR is not set: the tools' make include defines it))
+	$(if $(8),,$(error $(1) is given no expected clock period))
 	@mkdir -p $(dir $(3))
-	@TIMING_DB=$(4) TIMING_SDC=$(5) TIMING_SPEF=$(6) $(7) \
+	@period=$$($(8)) || { echo "$(1): no clock period from $(9)"; exit 1; }; \
+	TIMING_DB=$(4) TIMING_SDC=$(5) TIMING_SPEF=$(6) TIMING_PERIOD_NS="$$period" TIMING_PERIOD_SOURCE="$(9)" \
+	    TIMING_OVERRIDES=$(TIMING_FLOW_OVERRIDES) $(7) \
 	    timeout $(CHECK_TIMEOUT) $(PNR) $(1) > $(3) 2>&1; status=$$?; \
 	grep -E '^([A-Z_]+ |[a-z ]+: |  )' $(3); \
 	if [ $$status -ne 0 ] || ! grep -q '^$(2) PASS' $(3); then \
@@ -68,17 +72,28 @@ define timing_run
 	fi
 endef
 
+# Clock period of the functional mode from a design file, and of another mode from the limits
+design_period = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1)
+limits_period = $(PYTHON) -c 'import sys, tomllib; (period,) = [clock["period_ns"] for clock in tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"] if sys.argv[2] in clock["modes"]]; print(period)' $(1) $(2)
+TIMING_LIMITS ?= signoff/ocu.limits.toml
+
+# A speed grade's layout override file, sourced by the timing checks over flow/settings.tcl
+# (LOOP_OVERRIDES only replaces the loop's path groups)
+TIMING_FLOW_OVERRIDES ?=
+
 LOOP_DB ?= $(FLOW_BUILD)/final.odb
 LOOP_SDC ?= $(SDC_FUNC)
+LOOP_DESIGN ?= $(DESIGN_JSON)
 LOOP_SPEF ?= $(wildcard $(basename $(LOOP_DB)).spef)
 LOOP_OVERRIDES ?=
 LOOP_LOG ?= $(SCRIPTS_BUILD)/loop_slack.log
 
 loop-slack:
-	$(call timing_run,scripts/loop_slack.tcl,LOOP_SLACK_RESULT,$(LOOP_LOG),$(LOOP_DB),$(LOOP_SDC),$(LOOP_SPEF),LOOP_OVERRIDES=$(LOOP_OVERRIDES))
+	$(call timing_run,scripts/loop_slack.tcl,LOOP_SLACK_RESULT,$(LOOP_LOG),$(LOOP_DB),$(LOOP_SDC),$(LOOP_SPEF),LOOP_OVERRIDES=$(LOOP_OVERRIDES),$(call design_period,$(LOOP_DESIGN)),$(LOOP_DESIGN))
 
 CLOCK_DB ?= $(FLOW_BUILD)/final.odb
 CLOCK_SDC ?= $(SDC_FUNC)
+CLOCK_DESIGN ?= $(DESIGN_JSON)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_LOG ?= $(SCRIPTS_BUILD)/clock_report.log
 
@@ -86,11 +101,11 @@ CLOCK_LOG ?= $(SCRIPTS_BUILD)/clock_report.log
 CLOCK_GATE_DISTANCE_UM ?= 100
 
 clock-report:
-	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)')
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(CLOCK_LOG),$(CLOCK_DB),$(CLOCK_SDC),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)',$(call design_period,$(CLOCK_DESIGN)),$(CLOCK_DESIGN))
 
 # The same report with the shift constraints, for the clock gates' enable checks in that mode
 clock-report-shift:
-	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)')
+	$(call timing_run,scripts/clock_report.tcl,CLOCK_REPORT,$(SCRIPTS_BUILD)/clock_report_shift.log,$(CLOCK_DB),$(SDC_SHIFT),$(CLOCK_SPEF),CLOCK_GATE_DISTANCE_UM='$(CLOCK_GATE_DISTANCE_UM)',$(call limits_period,$(TIMING_LIMITS),shift),$(TIMING_LIMITS) mode shift)
 
 # TopMetal2 over the block belongs to the chip, so the hand-off GDS must draw nothing there. This
 # stands in for the kit's TopMetal2 density rule, which the chip meets over the whole die.
@@ -196,6 +211,7 @@ test-scripts:
 	$(call base_run,reset_netlist,reset-check-netlist RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
+	$(call base_run,shift,clock-report-shift SCRIPTS_BUILD=$(SCRIPT_TESTS)/shift_base) \
 	$(call base_run,empty,empty-layers) \
 	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
 	$(call base_run,eco_cone,eco-cone-check) \
@@ -209,14 +225,17 @@ test-scripts:
 	$(call expect_failure,reset_rtl,reset-check-rtl RESET_RTL="$$(cat $(SCRIPT_TESTS)/unreset_rtl/files.txt)" RESET_OUT=$(SCRIPT_TESTS)/reset,RESET_CHECK m_axis_tvalid is unknown,reset_rtl) \
 	$(call expect_failure,reset_netlist,reset-check-netlist RESET_NETLIST=$(SCRIPT_TESTS)/unreset.v RESET_OUT=$(SCRIPT_TESTS)/reset,RESET_CHECK m_axis_tvalid is unknown,reset_netlist) \
 	$(call expect_failure,reset_missing,reset-check-netlist RESET_NETLIST=$(SCRIPT_TESTS)/missing.v RESET_OUT=$(SCRIPT_TESTS)/reset,does not exist,reset_netlist) \
-	$(call expect_failure,loop_period,loop-slack LOOP_SDC=tests/scripts/short_period.sdc LOOP_LOG=$(SCRIPT_TESTS)/loop_period/loop.log,negative setup slack,loop) \
+	$(call expect_failure,loop_period,loop-slack LOOP_SDC=tests/scripts/short_period.sdc LOOP_DESIGN=tests/scripts/short_period.json LOOP_LOG=$(SCRIPT_TESTS)/loop_period/loop.log,negative setup slack,loop) \
 	$(call expect_failure,loop_group,loop-slack LOOP_OVERRIDES=tests/scripts/unmatched_group.tcl LOOP_LOG=$(SCRIPT_TESTS)/loop_group/loop.log,matches nothing,loop) \
 	$(call expect_failure,loop_spef,loop-slack LOOP_SPEF=tests/scripts/partial.spef LOOP_LOG=$(SCRIPT_TESTS)/loop_spef/loop.log,without parasitics,loop) \
 	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
+	$(call expect_failure,loop_grade_period,loop-slack LOOP_DESIGN=$(G133_DESIGN) LOOP_LOG=$(SCRIPT_TESTS)/loop_grade_period/loop.log,period mismatch,loop) \
+	$(call expect_failure,loop_design_missing,loop-slack LOOP_DESIGN=$(SCRIPT_TESTS)/missing.json LOOP_LOG=$(SCRIPT_TESTS)/loop_design_missing/loop.log,no clock period from,loop) \
+	$(call expect_failure,loop_overrides_missing,loop-slack TIMING_FLOW_OVERRIDES=$(SCRIPT_TESTS)/missing.tcl LOOP_LOG=$(SCRIPT_TESTS)/loop_overrides_missing/loop.log,missing.tcl does not exist,loop) \
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
 	$(call expect_failure,clock_sram_open,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_open.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_open/clock.log,A_CLK is not on the clock,clock) \
 	$(call expect_failure,clock_sram_unrouted,clock-report CLOCK_DB=$(SCRIPT_TESTS)/sram_unrouted.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_unrouted/clock.log,no routed wire,clock) \
-	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
+	$(call expect_failure,clock_gate_period,clock-report CLOCK_SDC=tests/scripts/short_period.sdc CLOCK_DESIGN=tests/scripts/short_period.json CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_period/clock.log,negative slack at the clock gates,clock) \
 	$(call expect_failure,clock_no_tree,clock-report CLOCK_DB=$(FLOW_BUILD)/5_detail_place.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_no_tree/clock.log,no clock tree,clock) \
 	$(call expect_failure,clock_missing,clock-report CLOCK_DB=$(SCRIPT_TESTS)/missing.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_missing/clock.log,does not exist,clock) \
 	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock) \
@@ -226,6 +245,10 @@ test-scripts:
 	$(call expect_failure,mask_top,mask-compare MASK_NEW=$(MASK_OLD) MASK_TOP=ocu_missing MASK_OUT=$(SCRIPT_TESTS)/mask_top/mask_compare.rst,has no cell ocu_missing,mask) \
 	$(call expect_only,mask_metal2,mask-compare MASK_NEW=$(SCRIPT_TESTS)/metal2.gds MASK_OUT=$(SCRIPT_TESTS)/mask_metal2/mask_compare.rst,^mask compare: Metal2.drawing (10/0): .* differs$$,differs$$,mask) \
 	$(call expect_failure,clock_gate_bound,clock-report CLOCK_GATE_DISTANCE_UM=none CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bound/clock.log,not a distance,clock) \
+	$(call expect_failure,clock_sram_window,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/narrow_sram_window.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_window/clock.log,outside the window,clock) \
+	$(call expect_failure,clock_sram_class,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/missing_sram_class.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_class/clock.log,gives no window for,clock) \
+	$(call expect_failure,clock_register_spread,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/tight_register_spread.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_register_spread/clock.log,clock spread of,clock) \
+	$(call expect_failure,clock_shift_limits,clock-report-shift TIMING_LIMITS=$(SCRIPT_TESTS)/missing.toml SCRIPTS_BUILD=$(SCRIPT_TESTS)/clock_shift_limits,no clock period from,shift) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -249,3 +272,15 @@ SPARE_DEF ?= $(FLOW_BUILD)/final.def
 
 spare-table: $(SPARE_DEF)
 	$(PYTHON) scripts/spare_table.py $(SPARE_DEF) --out doc/spare_cells.rst
+
+# Worst slack by path class (ports, SRAM reads and writes by class, the loops, the scorer) on one
+# layout database, for the run records. It judges nothing, but stops on a class that matches nothing.
+PATHS_DB ?= $(FLOW_BUILD)/final.odb
+PATHS_SDC ?= $(SDC_FUNC)
+PATHS_SPEF ?= $(wildcard $(basename $(PATHS_DB)).spef)
+PATHS_LOG ?= $(SCRIPTS_BUILD)/path_classes.log
+PATHS_DESIGN ?= $(DESIGN_JSON)
+
+.PHONY: path-classes
+path-classes:
+	$(call timing_run,scripts/path_classes.tcl,PATH_CLASSES,$(PATHS_LOG),$(PATHS_DB),$(PATHS_SDC),$(PATHS_SPEF),,$(call design_period,$(PATHS_DESIGN)),$(PATHS_DESIGN))
