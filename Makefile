@@ -41,6 +41,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include g133/g133.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR)
@@ -73,11 +74,13 @@ ci: test-model signoff-function
 	$(MAKE) signoff-early
 
 # Full sign-off, outside CI: the 1.2 base to GDS from the sources, the metal-only change of 1.3 on
-# its routed database, the hand-off views of both, the sign-off command on each, the kit's density
-# rules on both GDS files, and the project's own checks on the design that ships (1.3)
+# its routed database, the 133 MHz grade from the patched sources, the hand-off views of each, the
+# sign-off command on each, the kit's density rules on the three GDS files, and the project's own
+# checks on the two parts that ship (1.3 and the grade)
 .PHONY: signoff own-checks eco-views eco-views-commit eco-own-checks
 ECO_VIEWS = $(ECO_BUILD)/views
 ECO_SIGNOFF_VARS = -D flow=$(ECO_FLOW) -D views=$(ECO_VIEWS)
+G133_SIGNOFF_VARS = -D flow=$(G133_FLOW) -D views=$(G133_VIEWS)
 DENSITY_RUNS = build/signoff/density
 
 signoff: $(FLOW_BUILD)/final.gds
@@ -85,6 +88,9 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) eco-layout
 	$(MAKE) eco-views
 	$(MAKE) layout_picture PICTURE_BUILD=$(ECO_FLOW)
+	$(MAKE) g133-layout
+	$(MAKE) g133-views
+	$(MAKE) g133-picture
 	@mkdir -p $(DENSITY_RUNS)
 	@status=0; \
 	signoff run signoff/ocu_density.toml --only drc --out build/signoff/density-1.2 > $(DENSITY_RUNS)/1.2.log 2>&1 & base_density=$$!; \
@@ -93,11 +99,17 @@ signoff: $(FLOW_BUILD)/final.gds
 	signoff run signoff/ocu_eco1.toml --out build/signoff/ocu_eco1-full $(SIGNOFF_FLAGS) || status=1; \
 	wait $$base_density || status=1; cat $(DENSITY_RUNS)/1.2.log; \
 	wait $$eco_density || status=1; cat $(DENSITY_RUNS)/1.3.log; \
+	signoff run signoff/ocu_density.toml --only drc $(G133_SIGNOFF_VARS) --out build/signoff/density-133 > $(DENSITY_RUNS)/133.log 2>&1 & grade_density=$$!; \
+	signoff run signoff/ocu_133.toml --out build/signoff/ocu_133-full $(SIGNOFF_FLAGS) || status=1; \
+	wait $$grade_density || status=1; cat $(DENSITY_RUNS)/133.log; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) g133-own-checks || status=1; \
 	exit $$status
 
+OWN_CHECKS = scan-sim reset-check loop-slack clock-report clock-report-shift empty-layers views-readback
+
 own-checks: $(FLOW_BUILD)/final.gds
-	$(MAKE) scan-sim reset-check loop-slack clock-report clock-report-shift empty-layers views-readback
+	$(MAKE) $(OWN_CHECKS)
 
 # Views of the changed layout, and its own checks and equivalence
 eco-views: $(ECO_FLOW)/final.odb

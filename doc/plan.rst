@@ -637,6 +637,83 @@ target at global placement, with scan flops, clock gates, variation and
 uncertainty in, is a worst setup slack of -0.42 ns or better. The final
 target is no negative slack in either mode at either corner.
 
+Speed grade at 133 MHz
+======================
+
+A faster sorter line takes a second part of the block in the same SoC
+slot. The 133 MHz grade is the block of release 1.3 (a result with the
+limit flag carries grade 7) laid out again at 7.5 ns from the same RTL,
+on the outline, pins, macro places and grid of release 1.2. It is not a
+new level, and the 120 MHz part stays as released. Only the period
+differs between the two parts' constraints (``constraints/ocu_func.sdc``
+and ``constraints/ocu_func_133.sdc``, which share
+``constraints/ocu_func_body.sdc``), and the port budgets stay the same in
+ns. The scan ports keep 25% of each mode's period, and scan shift stays at
+25 MHz.
+
+With 7.25 ns left after the setup uncertainty, the budgets at the slow
+corner are as follows.
+
+==============================  ============================================
+path                            budget at 7.5 ns
+==============================  ============================================
+512x64 read data to capture     7.25 - 6.73 x 1.05 = about 0.18 ns at no
+flop                            clock advance (access 6.42 to 6.73 ns), so
+                                the record macros must be clocked ahead
+object update loop              1.08 ns of slack in release 1.3 at
+                                8.333 ns with the SRAM clocks 0.25 to
+                                0.29 ns ahead, so about 0.25 ns. Every
+                                further advance of a record macro comes off
+                                the loop's DIN endpoints one for one
+other SRAM reads                5.0 to 5.3 ns x 1.05 access, about 1.7 ns
+                                left
+run accumulators                1.16 ns in release 1.3, so about 0.33 ns
+pixel inputs to first register  7.25 - 3.3 = 3.95 ns
+``raw_in`` to first stage       7.25 - 4.6 = 2.65 ns
+second stage to ``raw_out``     7.25 - 3.8 = 3.45 ns with clock to output
+results out                     7.25 - 4.2 = 3.05 ns from the output
+                                register
+==============================  ============================================
+
+The record macros' DIN setup is negative (-0.40 to -0.99 ns at the slow
+corner, by the macros' Liberty) and their DIN hold is 0.52 to 1.11 ns at
+the slow corner and 0.11 to 0.43 ns at the fast one, so an advance
+relaxes hold and costs setup at the DIN pins. The SRAMs' access caps any
+grade of this RTL at about 140 MHz (6.73 x 1.05 + 0.25 = 7.32 ns on the
+512x64 read at no advance, and the loop takes back any advance).
+
+SRAM clock window
+-----------------
+
+Each SRAM clock hangs on the register tree through a buffer of its own,
+placed so that the SRAM is clocked 0.15 to 0.30 ns ahead of the
+registers' mean arrival at placement (both parts). The routed layout is
+held to a window per macro class, measured at the slow corner as the
+SRAM's clock arrival less the mean arrival at every register clock pin.
+The early end is set by the paths into the macro (address, data and
+enables, the loop's DIN endpoints among them), which lose setup one for
+one with the advance. The late end is set by the read capture.
+
+=================  ==========================  ==================  ==================
+class              macros                      120 MHz part        133 MHz grade
+=================  ==========================  ==================  ==================
+records (512x64)   ``u_rec0`` to ``u_rec3``    -0.45 to 0.00 ns    -0.40 to -0.15 ns
+runs (256x32)      ``u_runs0``, ``u_runs1``    -0.45 to 0.00 ns    -0.45 to -0.05 ns
+links (256x16)     ``u_links``                 -0.45 to 0.00 ns    -0.45 to -0.05 ns
+coefficients       ``u_coef``                  -0.45 to 0.00 ns    -0.45 to -0.05 ns
+(64x64)
+=================  ==========================  ==================  ==================
+
+For the grade's record macros, 0.40 ns of advance leaves the loop about
+0.1 ns by the budget above, and the read needs at least 0.02 ns of
+advance by the first layout at 7.5 ns (0.25 ns of slack at about 0.27 ns
+ahead), to which 0.13 ns is added for the move between placement and the
+routed tree. The other classes have 0.6 ns or more on their writes and
+0.9 ns or more on their reads at 7.5 ns, so their window is wide. At
+8.333 ns every read has 0.8 ns more, and no advance is needed. The clock
+report checks these windows, in the override file for the grade
+(``g133/flow.tcl``) and in the flow settings for the 120 MHz part.
+
 Size and floorplan
 ==================
 

@@ -1,0 +1,66 @@
+# The 133 MHz speed grade (release 1.4): the function of release 1.3, from the patched sources that
+# eco/eco.mk writes, synthesized and laid out again at 7.5 ns in a build folder of its own, on the
+# outline, pins, macro places and grid of release 1.2.
+# What is special to the grade: its SDC (the period), its design file (the sources and the period
+# that sign-off holds it to) and the layout's override file.
+
+G133_BUILD ?= build/g133
+G133_DESIGN = g133/design.json
+G133_SDC = constraints/ocu_func_133.sdc
+G133_OVERRIDES = g133/flow.tcl
+G133_SYNTH = $(G133_BUILD)/synth
+G133_FLOW = $(G133_BUILD)/flow
+G133_VIEWS = $(G133_BUILD)/views
+G133_CHECK_VARS = LOOP_DESIGN=$(G133_DESIGN) CLOCK_DESIGN=$(G133_DESIGN) TIMING_FLOW_OVERRIDES=$(G133_OVERRIDES)
+G133_LAYOUT_VARS = FLOW_BUILD=$(G133_FLOW) FLOW_NETLIST=$(G133_SYNTH)/ocu.v FLOW_SDC=$(G133_SDC) FLOW_OVERRIDES=$(G133_OVERRIDES)
+
+.PHONY: g133-synth g133-place g133-layout g133-gds g133-views g133-views-commit
+
+# Synthesis of the patched sources with the grade's SDC, by the same rule as the base
+ifneq ($(SYNTH_DIR),$(G133_SYNTH))
+$(G133_SYNTH)/ocu.v: $(ECO_SRC)/.patched tools/synth.tcl $(G133_SDC) constraints/ocu_func_body.sdc constraints/ocu_ports.sdc $(G133_DESIGN)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(G133_DESIGN) SYNTH_DIR=$(G133_SYNTH) SDC_FUNC=$(G133_SDC)
+endif
+
+g133-synth: $(G133_SYNTH)/ocu.v
+
+# Layout stages, by the flow's own rules in the grade's folder
+g133-place: $(G133_SYNTH)/ocu.v
+	$(MAKE) --no-print-directory $(G133_FLOW)/5_detail_place.odb $(G133_LAYOUT_VARS)
+
+g133-layout: $(G133_SYNTH)/ocu.v
+	$(MAKE) --no-print-directory $(G133_FLOW)/final.def $(G133_LAYOUT_VARS)
+
+g133-gds: $(G133_SYNTH)/ocu.v
+	$(MAKE) --no-print-directory $(G133_FLOW)/final.gds $(G133_LAYOUT_VARS)
+
+# Hand-off views, built in the grade's folder from its routed layout and SDC, and committed apart
+G133_VIEWS_VARS = VIEWS_BUILD=$(G133_VIEWS) VIEWS_SOURCE=$(G133_FLOW)/final.odb SDC_FUNC=$(G133_SDC)
+
+g133-views: $(G133_FLOW)/final.odb
+	$(MAKE) --no-print-directory views $(G133_VIEWS_VARS)
+
+g133-views-commit: $(G133_FLOW)/final.odb
+	$(MAKE) --no-print-directory views-commit $(G133_VIEWS_VARS) VIEWS_COMMITTED=views/g133
+
+# The layout files, made by the flow's own rules in an inner make that names the grade's folder
+ifneq ($(FLOW_BUILD),$(G133_FLOW))
+$(G133_FLOW)/final.odb $(G133_FLOW)/final.v $(G133_FLOW)/final.def: $(G133_SYNTH)/ocu.v
+	$(MAKE) --no-print-directory $@ $(G133_LAYOUT_VARS)
+endif
+
+# The project's own checks on the grade, each against its period and its override file, and the
+# paired equivalence of its final netlist with the patched RTL
+.PHONY: g133-own-checks g133-picture
+g133-own-checks: $(G133_FLOW)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) SCRIPTS_BUILD=$(G133_BUILD)/scripts VIEWS_BUILD=$(G133_VIEWS) \
+	    RESET_RTL="$(ECO_RTL_FILES)" SCAN_NETLIST=$(G133_FLOW)/final.v RESET_NETLIST=$(G133_FLOW)/final.v \
+	    LOOP_DB=$(G133_FLOW)/final.odb LOOP_SDC=$(G133_SDC) CLOCK_DB=$(G133_FLOW)/final.odb CLOCK_SDC=$(G133_SDC) \
+	    $(G133_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory eq DESIGN_JSON=$(G133_DESIGN) SYNTH_DIR=$(G133_SYNTH) SDC_FUNC=$(G133_SDC) \
+	    EQ_NETLIST=$(G133_FLOW)/final.v EQ_JOBS=paired EQ_DIR=$(G133_BUILD)/eq || status=1; \
+	exit $$status
+
+g133-picture: $(G133_FLOW)/final.def
+	$(MAKE) --no-print-directory layout_picture PICTURE_BUILD=$(G133_FLOW) PICTURE_OUT=runs/layout-133.png
