@@ -23,7 +23,14 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # Registers as written
 # The sign-off RTL check pairs flops by name, so constant and equal registers stay and each
 # stores its own value, never the complement.
-set_register_policy keep
+# A speed grade also keeps every register of the part that it grades from, listed in
+# SYNTH_KEEP_ALSO, because the paired equivalence of its final netlist needs a partner for each
+# register of the RTL. Left alone, the 7.5 ns run proved one of them unread and dropped it.
+set policy_options {}
+if {[info exists ::env(SYNTH_KEEP_ALSO)] && $::env(SYNTH_KEEP_ALSO) ne ""} {
+    lappend policy_options -also $::env(SYNTH_KEEP_ALSO)
+}
+set_register_policy {*}$policy_options keep
 set_keep_registers
 set_design_rules -same_polarity
 

@@ -16,10 +16,11 @@ SRAM_SIZES = 512x64 256x32 256x16 64x64
 SRAM_LIBS = $(foreach size,$(SRAM_SIZES),$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
 # Synthesis
+SYNTH_KEEP_ALSO ?=
 SYNTH_ENV = PDK_ROOT=$(PDK_ROOT) TOP=$(TOP) RTL_FILES='$(RTL_FILES)' RTL_INC='$(RTL_INC)' \
-	SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS)
+	SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SYNTH_KEEP_ALSO=$(SYNTH_KEEP_ALSO)
 
-$(SYNTH_DIR)/ocu.v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) constraints/ocu_ports.sdc constraints/ocu_func_body.sdc
+$(SYNTH_DIR)/ocu.v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) constraints/ocu_ports.sdc constraints/ocu_func_body.sdc $(SYNTH_KEEP_ALSO)
 	@test -n "$(TOP)" || { echo "$(DESIGN_JSON) names no top"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) /usr/bin/time -f '%e s' -o $(SYNTH_DIR)/time.txt \
