@@ -16,10 +16,20 @@ G133_LAYOUT_VARS = FLOW_BUILD=$(G133_FLOW) FLOW_NETLIST=$(G133_SYNTH)/ocu.v FLOW
 
 .PHONY: g133-synth g133-place g133-layout g133-gds g133-views g133-views-commit
 
-# Synthesis of the patched sources with the grade's SDC, by the same rule as the base
+# Synthesis of the patched sources with the grade's SDC, by the same rule as the base. It keeps
+# every register that the 120 MHz part's synthesis kept, so that both parts hold the same
+# registers and the grade's final netlist pairs one to one with the RTL.
+G133_KEEP = $(G133_BUILD)/registers_120.txt
+
+$(G133_KEEP): $(ECO_BUILD)/synth/ocu.v
+	@mkdir -p $(dir $@)
+	awk -F '\t' '!/^#/ && $$2 == "kept" { print $$1 }' $(ECO_BUILD)/synth/registers.tsv > $@.tmp
+	@test -s $@.tmp || { echo "no kept registers in $(ECO_BUILD)/synth/registers.tsv"; exit 1; }
+	@mv $@.tmp $@
+
 ifneq ($(SYNTH_DIR),$(G133_SYNTH))
-$(G133_SYNTH)/ocu.v: $(ECO_SRC)/.patched tools/synth.tcl $(G133_SDC) constraints/ocu_func_body.sdc constraints/ocu_ports.sdc $(G133_DESIGN)
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(G133_DESIGN) SYNTH_DIR=$(G133_SYNTH) SDC_FUNC=$(G133_SDC)
+$(G133_SYNTH)/ocu.v: $(ECO_SRC)/.patched tools/synth.tcl $(G133_SDC) constraints/ocu_func_body.sdc constraints/ocu_ports.sdc $(G133_DESIGN) $(G133_KEEP)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(G133_DESIGN) SYNTH_DIR=$(G133_SYNTH) SDC_FUNC=$(G133_SDC) SYNTH_KEEP_ALSO=$(G133_KEEP)
 endif
 
 g133-synth: $(G133_SYNTH)/ocu.v
