@@ -51,7 +51,7 @@ clean:
 # checks, equivalence and the early sign-off.
 # The job with free registers runs on the netlist before the clock gates are copied, since it
 # finds no relation between the registers once they are (tools/README.rst).
-.PHONY: ci test-model signoff-function signoff-function-eco signoff-early
+.PHONY: ci test-model signoff-function signoff-function-eco signoff-function-g133 signoff-early
 test-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
@@ -63,11 +63,15 @@ signoff-function:
 signoff-function-eco: $(ECO_SRC)/.patched
 	signoff run signoff/ocu_eco1.toml --only design,bench,mutants,coverage
 
+# The 133 MHz grade's design file and bench at its period; its mutants are those of the change
+signoff-function-g133: $(ECO_SRC)/.patched
+	signoff run signoff/ocu_133.toml --only design,bench --out build/signoff/ocu_133-function
+
 signoff-early: $(FLOW_BUILD)/5_detail_place.odb
 	signoff run signoff/ocu.toml --early $(FLOW_BUILD)/5_detail_place.def
 
 ci: test-model signoff-function
-	$(MAKE) eco-test-model signoff-function-eco
+	$(MAKE) eco-test-model signoff-function-eco signoff-function-g133 bench-empty-limit
 	$(MAKE) detail_place check_floorplan test_floorplan test_flow_traps
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/5_detail_place.v EQ_JOBS=paired
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/4_scan_stitch.v EQ_JOBS=free EQ_DIR=build/eq-free
