@@ -3,8 +3,8 @@ Metal-only change 1 (release 1.3)
 =====================================
 
 Release 1.3 gives grade 7 to every result with the limit flag, so that the
-scheduler diverts a limit piece on the grade alone. We made the change as
-a block owner makes one after tape-out: the 1.2 layout is rebuilt exactly
+scheduler diverts a limit piece on the grade alone. The change was built
+as a metal-only change after tape-out: the 1.2 layout is rebuilt exactly
 from its own scripts (its DEF has the MD5 sum da05e273 of the 1.2 release
 build), and a scripted stage wires spare cells into its routed database.
 Every 1.3 figure here is from the sign-off of the changed layout that

@@ -199,3 +199,97 @@ clock gates copied by region to the centres of their registers (farthest
 own, which took the register clock spread at the slow corner from 0.286
 to 0.198 ns; the clock report's per-gate lines and bound; one detailed
 route procedure for stages 8 and 9 and the decap case.
+
+README column
+=============
+
+The README's column for release 1.2, as it stood until release 1.4, when
+the README moved to one column for each part that ships:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.2
+     - run
+   * - clock
+     - 120 MHz, 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV
+     - setup slack 0.892 ns (slow), hold slack 0.089 ns (fast)
+     - sign-off, both modes, three corners
+   * - scan shift
+     - 25 MHz
+     - setup slack 13.66 ns, hold slack 0.089 ns
+     - sign-off
+   * - power at the workload
+     - at most 45.0 mW (the 1.1 goal), typical corner
+     - 37.4 mW (clock 11.4, flops 18.3), decap leakage 0.07 mW of it
+     - sign-off (``power_mw`` goal from 1.1)
+   * - sustained throughput
+     - 0.95 pixel per cycle or more
+     - 0.9575 on the RTL and the final netlist
+     - bench ``workload``, sign-off ``gatesim``
+   * - peak throughput
+     - 1 pixel per cycle
+     - 1.0
+     - bench ``peak``
+   * - result latency
+     - 160 / LANES + 11 cycles (51 at 4 lanes)
+     - 50
+     - every bench run
+   * - pass-through latency
+     - exactly 2 cycles
+     - 2
+     - every bench run
+   * - item-7 loop slack
+     - not negative at any corner
+     - setup 1.082 ns (slow), 3.665 ns (typical), 5.158 ns (fast); hold 0.253, 0.163 and 0.098 ns
+     - ``make loop-slack`` on the routed database (1.0: typical corner after the release, commit 38460aa)
+   * - run accumulator slack
+     - not negative at any corner
+     - setup 1.161 ns (slow), 3.701 ns (typical), 5.165 ns (fast); hold 0.372, 0.214 and 0.119 ns
+     - ``make loop-slack`` on the routed database
+   * - static IR drop
+     - 3% per rail
+     - 0.072% (0.87 mV), the block's grid only
+     - sign-off, at the workload's power
+   * - DRC and LVS
+     - clean
+     - 0 markers but TopMetal2 density (TM2.c, open), LVS clean
+     - sign-off
+   * - outline
+     - 1.4:1, 52% starting utilization, at most 3,520,000 um2
+     - the same
+     - sign-off (``die_area_um2`` goal), ``make check_floorplan``
+   * - size
+     - about 31,000 cells (an estimate), at most 62,000 synthesized
+     - 44,616 synthesized, 56,360 placed (672 of them spares)
+     - sign-off ``size``; placed cells counted without fill, decap and macros
+   * - clock gates
+     - gate the groups that are idle most of the time
+     - 476 gates (98 and 378 copies by region), 7,092 gated flops
+     - ``make clock-report``
+   * - spare cells and decoupling
+     - about 1% of the logic cells as spares; decap where DRC passes
+     - 56 clusters, 504 spare logic cells and 168 ties; 173,897 ``sg13g2_decap_4``, 3,113 pF
+     - stage logs, ``doc/spare_cells.rst``
+   * - mutants and coverage
+     - 85% and 70% caught, 90% of lines and branches
+     - 29 of 30 and 20 of 20, 98.7% and 97.6%
+     - sign-off
+   * - density below TopMetal2
+     - the kit's rules on the filled GDS (from 1.2), TopMetal2 the chip's
+     - Activ 38.0%, GatPoly 22.3%, Metal1 to TopMetal1 35.5% to 48.4%; every rule passes but TM2.c
+     - ``ocu_density`` with ``--only drc``, ``make density-table``
+   * - register clock spread
+     - at most 0.20 ns at the slow corner (from 1.2); gates within 100 um of their registers
+     - 0.198 ns; farthest gate 19.6 um
+     - ``make clock-report``
+   * - hand-off views
+     - equal to a new build, models within 1%
+     - ``rebuilt`` passes with the shift models; read-back worst 2.2 ps
+     - sign-off, ``make views-readback``
+   * - metal-only change
+     - no cell added, removed, moved or resized; Metal1 to Metal3 and Via1 to Via2 only (from 1.3)
+     - not applicable
+     - sign-off ``frozen`` and goals, ``make mask-record`` (``runs/eco-1.rst``)
