@@ -122,3 +122,46 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     estimate_parasitics -placement
     puts "$check_name: parasitics estimated from placement, no SPEF given"
 }
+
+# Registers by name, and the objects that a pattern names: ports after "port:", pins where the
+# pattern has a slash, else registers
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+proc match_objects {pattern} {
+    if {[string match port:* $pattern]} {
+        return [get_ports -quiet [string range $pattern 5 end]]
+    }
+    if {[string first / $pattern] >= 0} {
+        return [get_pins -quiet $pattern]
+    }
+    set found {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[dict exists $::registers [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+# Worst slack and its path at one corner, from and to the given objects (any where a list is empty)
+proc worst_path {corner delay from to} {
+    set arguments [list -path_delay $delay -scenes $corner -group_path_count 1]
+    if {[llength $from] > 0} {
+        lappend arguments -from $from
+    }
+    if {[llength $to] > 0} {
+        lappend arguments -to $to
+    }
+    set worst ""
+    set where ""
+    foreach path_end [find_timing_paths {*}$arguments] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set where "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
+        }
+    }
+    return [list $worst $where]
+}

@@ -18,41 +18,6 @@ if {[info exists ::env(LOOP_OVERRIDES)] && $::env(LOOP_OVERRIDES) ne ""} {
     source $::env(LOOP_OVERRIDES)
 }
 
-# Registers by pattern, and pins where the pattern has a slash
-set registers [dict create]
-foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-}
-proc match_objects {pattern} {
-    if {[string first / $pattern] >= 0} {
-        return [get_pins -quiet $pattern]
-    }
-    set found {}
-    foreach cell [get_cells -quiet $pattern] {
-        if {[dict exists $::registers [get_full_name $cell]]} {
-            lappend found $cell
-        }
-    }
-    return $found
-}
-
-proc worst_slack {corner delay from to} {
-    set arguments [list -path_delay $delay -scenes $corner -group_path_count 1 -to $to]
-    if {[llength $from] > 0} {
-        lappend arguments -from $from
-    }
-    set worst ""
-    set where ""
-    foreach path_end [find_timing_paths {*}$arguments] {
-        set slack [get_property $path_end slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-            set where "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
-        }
-    }
-    return [list $worst $where]
-}
-
 set faults {}
 foreach {group start_patterns end_patterns} $path_groups {
     set from {}
@@ -77,8 +42,8 @@ foreach {group start_patterns end_patterns} $path_groups {
     }
 
     foreach corner $corners {
-        lassign [worst_slack $corner max $from $to] setup setup_path
-        lassign [worst_slack $corner min $from $to] hold hold_path
+        lassign [worst_path $corner max $from $to] setup setup_path
+        lassign [worst_path $corner min $from $to] hold hold_path
         if {$setup eq "" || $hold eq ""} {
             lappend faults "$group: matches no timed path at $corner"
             puts "LOOP_SLACK $group $corner none none"

@@ -28,46 +28,6 @@ set path_classes [list \
     all {} {} \
 ]
 
-set registers [dict create]
-foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-}
-proc match_objects {pattern} {
-    if {[string match port:* $pattern]} {
-        return [get_ports -quiet [string range $pattern 5 end]]
-    }
-    if {[string first / $pattern] >= 0} {
-        return [get_pins -quiet $pattern]
-    }
-    set found {}
-    foreach cell [get_cells -quiet $pattern] {
-        if {[dict exists $::registers [get_full_name $cell]]} {
-            lappend found $cell
-        }
-    }
-    return $found
-}
-
-proc worst_path {corner delay from to} {
-    set arguments [list -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-    if {[llength $from] > 0} {
-        lappend arguments -from $from
-    }
-    if {[llength $to] > 0} {
-        lappend arguments -to $to
-    }
-    set worst ""
-    set where ""
-    foreach path_end [find_timing_paths {*}$arguments] {
-        set slack [get_property $path_end slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-            set where "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
-        }
-    }
-    return [list $worst $where]
-}
-
 set faults {}
 puts [format "PATH_CLASS %-13s %8s %8s  %s" class setup hold "worst setup path (slow), worst hold path (fast)"]
 foreach {class start_patterns end_patterns} $path_classes {

@@ -211,6 +211,7 @@ test-scripts:
 	$(call base_run,reset_netlist,reset-check-netlist RESET_OUT=$(SCRIPT_TESTS)/reset_base) \
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
+	$(call base_run,paths,path-classes PATHS_LOG=$(SCRIPT_TESTS)/paths_base/paths.log) \
 	$(call base_run,shift,clock-report-shift SCRIPTS_BUILD=$(SCRIPT_TESTS)/shift_base) \
 	$(call base_run,empty,empty-layers) \
 	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
@@ -230,6 +231,7 @@ test-scripts:
 	$(call expect_failure,loop_spef,loop-slack LOOP_SPEF=tests/scripts/partial.spef LOOP_LOG=$(SCRIPT_TESTS)/loop_spef/loop.log,without parasitics,loop) \
 	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
 	$(call expect_failure,loop_grade_period,loop-slack LOOP_DESIGN=$(G133_DESIGN) LOOP_LOG=$(SCRIPT_TESTS)/loop_grade_period/loop.log,period mismatch,loop) \
+	$(call expect_failure,paths_grade_period,path-classes PATHS_DESIGN=$(G133_DESIGN) PATHS_LOG=$(SCRIPT_TESTS)/paths_grade_period/paths.log,period mismatch,paths) \
 	$(call expect_failure,loop_design_missing,loop-slack LOOP_DESIGN=$(SCRIPT_TESTS)/missing.json LOOP_LOG=$(SCRIPT_TESTS)/loop_design_missing/loop.log,no clock period from,loop) \
 	$(call expect_failure,loop_overrides_missing,loop-slack TIMING_FLOW_OVERRIDES=$(SCRIPT_TESTS)/missing.tcl LOOP_LOG=$(SCRIPT_TESTS)/loop_overrides_missing/loop.log,missing.tcl does not exist,loop) \
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
