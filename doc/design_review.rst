@@ -295,3 +295,85 @@ layout runs at the RTL freeze (see the README).
      - ``shapes`` (case ``shapes_0``); both faults inserted by hand in each of the 16 slices
        (32 of 32 caught); mutants check
      - passes
+
+Review of the 133 MHz speed grade plan
+======================================
+
+One review of the plan for the 133 MHz grade (specification, section
+"Speed grade at 133 MHz") worked cases against the budgets, at mode
+changes and at limits, and in the builds that the grade shares with
+releases 1.2 and 1.3. The fixes are in the specification, the project's
+checks and the build. The status is that of the runs named in
+``runs/speed-grade-133.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 26 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SG-1
+     - The 512x64 read was counted from no clock advance and the loop from
+       the advance of release 1.3, and DIN hold was taken for DIN setup.
+       Moving the record macros' clocks 0.45 to 0.30 ns ahead to help the
+       read would take 0.28 ns from a loop budgeted at 0.25 ns.
+     - serious
+     - Both budgets count from the advance of 1.3. The SRAM clock window of
+       the routed layout is stated per macro class, bounded by the paths
+       into the macro (the loop's DIN endpoints among them) and by the read
+       capture, with the DIN setup and hold of the macros' Liberty.
+     - ``make loop-slack`` at each corner on the grade's routed database;
+       ``make clock-report`` with the grade's windows
+     - passes; loop 1.064 ns, record macros 0.18 to 0.36 ns ahead
+   * - SG-2
+     - The own checks read whatever SDC they were given, so a grade loop
+       at -0.10 ns read with the 8.333 ns SDC would pass at +0.73 ns, and
+       views written straight into the committed folder would make
+       ``rebuilt`` compare a file with itself.
+     - serious
+     - The period is the one value of the grade's SDC that differs, and
+       synthesis, the layout, the views and the checks all read that SDC.
+       The timing checks print the period and stop when it differs from
+       the design file's. The views are built in ``build/g133/views`` and
+       copied to ``views/g133/`` by their own target.
+     - ``make loop-slack`` and the clock report printing 7.500 ns;
+       ``rebuilt`` on the grade's views; ``make test-scripts`` case
+       ``loop_grade_period``
+     - passes
+   * - SG-3
+     - Moving the SRAM clock window, the repair margins or the placement
+       settings in the shared settings would hang the SRAM clock buffers of
+       the 1.2 build elsewhere, its DEF would no longer match, and the 1.3
+       patch's nets could leave Metal3, failing ``frozen``.
+     - serious
+     - Every value that is the grade's alone is in ``g133/flow.tcl``, which
+       the layout and the checks read over the settings. The flow's scripts
+       and defaults are those of 1.2.
+     - the DEF comparison of the release build for 1.2 and 1.3
+     - passes; da05e273 and 60c8f43d
+   * - SG-4
+     - The bench cases are locked, so a new case in an existing run of the
+       1.2 RTL would change a locked file, and a case kept as a listed miss
+       would fail ``bench`` under the release bars of ``ocu_eco1``.
+     - serious
+     - The specification states the delay of a result behind a dropped
+       empty record, and the model follows it. The case ``limit_0`` joins
+       the patched cases, and ``make bench-empty-limit`` runs it on the
+       1.2 RTL.
+     - the patched bench in ``ocu_eco1`` and ``ocu_133``; ``make
+       bench-empty-limit``
+     - passes
+   * - SG-5
+     - If the grade could not close, a pending row for ``ocu_133`` would
+       make its release run fail, and the whole release build with it.
+     - serious
+     - In that case the grade would be signed off without the release bars
+       in a step of its own, and the README would say that it is not signed
+       off. The grade closed, so it runs with the release bars like the
+       other two.
+     - the release build's log
+     - not needed; see the run record

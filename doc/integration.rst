@@ -3,8 +3,8 @@ OCU integration notes
 =====================
 
 The OCU is one flat hard macro of the IHP SG13G2 kit, ``ocu``, with a
-single clock (``clk``, 120 MHz), eight SRAM macros inside and its signal
-pins on Metal3 and Metal4. This page gives what the chip needs to place
+single clock (``clk``, 120 MHz, or 133 MHz for the speed grade), eight
+SRAM macros inside and its signal pins on Metal3 and Metal4. This page gives what the chip needs to place
 it, feed it, route to it and time it. The port functions are in "OCU
 interface" and the design in the specification. Release 1.3, which the
 chip takes, is release 1.2 with one metal-only change (see "Release
@@ -36,6 +36,54 @@ timing models in ``views/eco1/`` differ from 1.2's by 6.4 ps at most
 with them. Of the 56 spare clusters, ``back`` 17 (two NOR2 and an inverter)
 and ``back`` 26 (two NOR2 and two inverters) are partly used and 54 are
 untouched. ``doc/spare_cells.rst`` lists what is left in each.
+
+The 133 MHz grade
+=================
+
+Release 1.4 adds a second part of the block for a faster sorter line, in
+the same SoC slot. The grade has the function of release 1.3 and comes
+from the same RTL, synthesized and laid out again at 7.5 ns (133.3 MHz)
+on the outline, pins, macro places and grid of 1.2. The 120 MHz part
+stays release 1.3. The chip takes one part or the other and times it with
+that part's own views.
+
+=====================  ==============================  ==============================
+view                   120 MHz part (release 1.3)      133 MHz grade (release 1.4)
+=====================  ==============================  ==============================
+abstract               ``views/eco1/ocu.lef``          ``views/g133/ocu.lef``
+timing models          ``views/eco1/ocu_*.lib``        ``views/g133/ocu_*.lib``
+GDS, netlists, SPEF,   ``make eco-views``, in          ``make g133-views``, in
+constraints            ``build/eco1/views``            ``build/g133/views``
+=====================  ==============================  ==============================
+
+The two abstracts have the same outline, pins, layers and obstructions.
+They differ only in the pins' antenna areas, since the wires from each pin
+to its port buffer were routed again, so the chip's antenna check must
+read the abstract of the part that it places. Every file of a view set
+has the same name in both parts, and the timing models have the same
+library names, so a chip must never load both sets.
+
+At the ports the parts differ in these figures. The port budgets in ns
+are the same for both, and the scan ports keep a quarter of the
+functional period.
+
+==============================  ===================  ===================
+figure                          120 MHz part         133 MHz grade
+==============================  ===================  ===================
+``clk`` period, functional      8.333 ns             7.5 ns
+scan port budgets, functional   2.08 ns              1.875 ns
+mean clock insertion, slow      1.616 ns             1.960 ns
+mean clock insertion, typical   1.051 ns             1.285 ns
+mean clock insertion, fast      0.719 ns             0.890 ns
+register spread, slow           0.198 ns             0.176 ns
+power at the workload           37.4 mW              40.5 mW
+==============================  ===================  ===================
+
+The grade's clock tree is deeper by about 0.34 ns at the slow corner, so
+the chip's tree must deliver ``clk`` to the grade's pin that much earlier
+again, against its own registers, than to the 120 MHz part's. Its timing
+models carry that latency in their arcs. The grade's figures come from its
+sign-off and checks (``runs/speed-grade-133.rst``).
 
 Outline
 =======

@@ -687,7 +687,7 @@ SRAM clock window
 
 Each SRAM clock hangs on the register tree through a buffer of its own,
 placed so that the SRAM is clocked 0.15 to 0.30 ns ahead of the
-registers' mean arrival at placement (both parts). The routed layout is
+registers' mean arrival at placement, or 0.20 to 0.28 ns in the grade. The routed layout is
 held to a window per macro class, measured at the slow corner as the
 SRAM's clock arrival less the mean arrival at every register clock pin.
 The early end is set by the paths into the macro (address, data and
@@ -705,10 +705,11 @@ coefficients       ``u_coef``                  -0.45 to 0.00 ns    -0.45 to -0.0
 =================  ==========================  ==================  ==================
 
 For the grade's record macros, 0.40 ns of advance leaves the loop about
-0.1 ns by the budget above, and the read needs at least 0.02 ns of
-advance by the first layout at 7.5 ns (0.25 ns of slack at about 0.27 ns
-ahead), to which 0.13 ns is added for the move between placement and the
-routed tree. The other classes have 0.6 ns or more on their writes and
+0.1 ns by the budget above. The read needs about 0.1 ns of advance, since
+the grade's first routed layout gave it 0.086 ns of slack with the record
+macros 0.17 to 0.21 ns ahead, and 0.05 ns is added for the move between
+placement and the routed tree. The grade's narrower target at placement
+keeps the nearest feed from landing at the late end. The other classes have 0.6 ns or more on their writes and
 0.9 ns or more on their reads at 7.5 ns, so their window is wide. At
 8.333 ns every read has 0.8 ns more, and no advance is needed. The clock
 report checks these windows, in the override file for the grade
