@@ -230,9 +230,13 @@ with exit 0 in 77 minutes::
     SIGNOFF PARTIAL ocu_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mut
     SIGNOFF PASS ocu_133: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PARTIAL ocu_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mut
-The DEF files equal those of the recorded runs: 1.2 da05e273, 1.3
+
+Each density run's only failed rule is TM2.c. The DEF files equal those of the recorded runs: 1.2 da05e273, 1.3
 60c8f43d and the grade 104384d4. The project's own checks passed on 1.3
-and on the grade (``SCAN_SIM``, ``RESET_CHECK`` twice, ``LOOP_SLACK``, ``CLOCK_REPORT`` in both modes, ``EMPTY_LAYERS``, ``VIEWS_READBACK``, the paired equivalence with exit 0, and for 1.3 the mask comparison). In clean clones of 3db5468, 913776d,
+and on the grade (``SCAN_SIM``, ``RESET_CHECK`` twice, ``LOOP_SLACK``,
+``CLOCK_REPORT`` in both modes, ``EMPTY_LAYERS``, ``VIEWS_READBACK``, the
+paired equivalence with exit 0, and for 1.3 the mask comparison). In
+clean clones of 3db5468, 913776d,
 9cb4950 and 1c1d609 beside the same locked files, ``lock``, ``design``
 and ``bench`` passed, so releases 1.0 to 1.3 still build from their
 commits. ``.ci/run`` passed on a clean clone of a3f0697 in 6 minutes 42
