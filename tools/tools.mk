@@ -4,6 +4,10 @@ THREADS ?= 8
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
 export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
+# Hooks for a trial of the clock tree stage with the tree built without timing the data paths,
+# and the layout tool's lines that sum up a tree (levels, depth, latency, the pairing of far cells)
+PNR_HOOKS_UNTIMED_TREE = $(CURDIR)/tools/pnr_hooks_untimed_tree.tcl
+PNR_TREE_LINES = CTS-0995\|CTS-0017\|CTS-0102\|CTS-0901
 SIM = poppy
 EQUIV = eqcheck
 
