@@ -145,6 +145,28 @@ proc match_objects {pattern} {
     return $found
 }
 
+# Start and end objects of a path class or group, and a fault for each pattern that matches nothing
+proc class_objects {class start_patterns end_patterns} {
+    set from {}
+    set to {}
+    set faults {}
+    foreach pattern $start_patterns {
+        set objects [match_objects $pattern]
+        if {[llength $objects] == 0} {
+            lappend faults "$class: start pattern $pattern matches nothing"
+        }
+        lappend from {*}$objects
+    }
+    foreach pattern $end_patterns {
+        set objects [match_objects $pattern]
+        if {[llength $objects] == 0} {
+            lappend faults "$class: end pattern $pattern matches nothing"
+        }
+        lappend to {*}$objects
+    }
+    return [list $from $to $faults]
+}
+
 # Worst slack and its path at one corner, from and to the given objects (any where a list is empty)
 proc worst_path {corner delay from to} {
     set arguments [list -path_delay $delay -scenes $corner -group_path_count 1]

@@ -20,22 +20,8 @@ if {[info exists ::env(LOOP_OVERRIDES)] && $::env(LOOP_OVERRIDES) ne ""} {
 
 set faults {}
 foreach {group start_patterns end_patterns} $path_groups {
-    set from {}
-    set to {}
-    foreach pattern $start_patterns {
-        set objects [match_objects $pattern]
-        if {[llength $objects] == 0} {
-            lappend faults "$group: start pattern $pattern matches nothing"
-        }
-        lappend from {*}$objects
-    }
-    foreach pattern $end_patterns {
-        set objects [match_objects $pattern]
-        if {[llength $objects] == 0} {
-            lappend faults "$group: end pattern $pattern matches nothing"
-        }
-        lappend to {*}$objects
-    }
+    lassign [class_objects $group $start_patterns $end_patterns] from to group_faults
+    lappend faults {*}$group_faults
     if {[llength $to] == 0 || ([llength $start_patterns] > 0 && [llength $from] == 0)} {
         lappend faults "$group: no path to time"
         continue

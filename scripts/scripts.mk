@@ -212,6 +212,8 @@ test-scripts:
 	$(call base_run,loop,loop-slack LOOP_LOG=$(SCRIPT_TESTS)/loop_base/loop.log) \
 	$(call base_run,clock,clock-report CLOCK_LOG=$(SCRIPT_TESTS)/clock_base/clock.log) \
 	$(call base_run,paths,path-classes PATHS_LOG=$(SCRIPT_TESTS)/paths_base/paths.log) \
+	$(call base_run,depth,clock-depth DEPTH_LOG=$(SCRIPT_TESTS)/depth_base/depth.log) \
+	$(call base_run,tree,tree-trial TRIAL_BUILD=$(SCRIPT_TESTS)/tree_base) \
 	$(call base_run,shift,clock-report-shift SCRIPTS_BUILD=$(SCRIPT_TESTS)/shift_base) \
 	$(call base_run,empty,empty-layers) \
 	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
@@ -232,6 +234,9 @@ test-scripts:
 	$(call expect_failure,loop_missing,loop-slack LOOP_DB=$(SCRIPT_TESTS)/missing.odb LOOP_LOG=$(SCRIPT_TESTS)/loop_missing/loop.log,does not exist,loop) \
 	$(call expect_failure,loop_grade_period,loop-slack LOOP_DESIGN=$(G133_DESIGN) LOOP_LOG=$(SCRIPT_TESTS)/loop_grade_period/loop.log,period mismatch,loop) \
 	$(call expect_failure,paths_grade_period,path-classes PATHS_DESIGN=$(G133_DESIGN) PATHS_LOG=$(SCRIPT_TESTS)/paths_grade_period/paths.log,period mismatch,paths) \
+	$(call expect_failure,depth_no_tree,clock-depth DEPTH_DB=$(FLOW_BUILD)/5_detail_place.odb DEPTH_LOG=$(SCRIPT_TESTS)/depth_no_tree/depth.log,no clock tree,depth) \
+	$(call expect_failure,depth_grade_period,clock-depth DEPTH_DESIGN=$(G133_DESIGN) DEPTH_LOG=$(SCRIPT_TESTS)/depth_grade_period/depth.log,period mismatch,depth) \
+	$(call expect_failure,tree_missing,tree-trial TRIAL_SOURCE=$(SCRIPT_TESTS)/missing.odb TRIAL_BUILD=$(SCRIPT_TESTS)/tree_missing,does not exist,tree) \
 	$(call expect_failure,loop_design_missing,loop-slack LOOP_DESIGN=$(SCRIPT_TESTS)/missing.json LOOP_LOG=$(SCRIPT_TESTS)/loop_design_missing/loop.log,no clock period from,loop) \
 	$(call expect_failure,loop_overrides_missing,loop-slack TIMING_FLOW_OVERRIDES=$(SCRIPT_TESTS)/missing.tcl LOOP_LOG=$(SCRIPT_TESTS)/loop_overrides_missing/loop.log,missing.tcl does not exist,loop) \
 	$(call expect_failure,clock_fanout,clock-report CLOCK_DB=$(SCRIPT_TESTS)/clock_fanout.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_fanout/clock.log,over 8,clock) \
@@ -283,6 +288,45 @@ PATHS_SPEF ?= $(wildcard $(basename $(PATHS_DB)).spef)
 PATHS_LOG ?= $(SCRIPTS_BUILD)/path_classes.log
 PATHS_DESIGN ?= $(DESIGN_JSON)
 
-.PHONY: path-classes
+.PHONY: path-classes clock-depth
 path-classes:
 	$(call timing_run,scripts/path_classes.tcl,PATH_CLASSES,$(PATHS_LOG),$(PATHS_DB),$(PATHS_SDC),$(PATHS_SPEF),,$(call design_period,$(PATHS_DESIGN)),$(PATHS_DESIGN))
+
+# Trial of the clock tree stage alone: the flow's stage 6 script on a copy of a layout's placed
+# database, with the period and settings given, in a folder of its own. It builds no layout of the
+# project, and prints the tree builder's figures and the timing after the stage's repair. With
+# TRIAL_UNTIMED=1 the tree is built without timing the data paths.
+TRIAL_BUILD ?= build/tree-trial
+TRIAL_SOURCE ?= $(FLOW_BUILD)/5_detail_place.odb
+TRIAL_NETLIST ?= $(FLOW_NETLIST)
+TRIAL_SDC ?= $(FLOW_SDC)
+TRIAL_OVERRIDES ?= $(FLOW_OVERRIDES)
+TRIAL_UNTIMED ?= 0
+TRIAL_HOOKS = $(if $(filter 1,$(TRIAL_UNTIMED)),$(PNR_HOOKS_UNTIMED_TREE),$(PNR_HOOKS))
+
+.PHONY: tree-trial
+tree-trial:
+	$(if $(PNR),,$(error PNR is not set: the tools' make include defines it))
+	$(if $(TRIAL_HOOKS),,$(error no layout hooks for the trial: the tools' make include defines them))
+	$(if $(PNR_TREE_LINES),,$(error PNR_TREE_LINES is not set: the tools' make include defines it))
+	@test -f $(TRIAL_SOURCE) || { echo "tree trial: $(TRIAL_SOURCE) does not exist"; exit 1; }
+	rm -rf $(TRIAL_BUILD)
+	mkdir -p $(TRIAL_BUILD)
+	cp $(TRIAL_SOURCE) $(TRIAL_BUILD)/5_detail_place.odb
+	FLOW_BUILD=$(TRIAL_BUILD) FLOW_NETLIST=$(TRIAL_NETLIST) FLOW_SDC=$(TRIAL_SDC) FLOW_OVERRIDES=$(TRIAL_OVERRIDES) \
+	    PNR_HOOKS=$(TRIAL_HOOKS) $(PNR) flow/clock_tree.tcl > $(TRIAL_BUILD)/6_clock_tree.log 2>&1 \
+	    || { tail -20 $(TRIAL_BUILD)/6_clock_tree.log; exit 1; }
+	@grep -h '$(PNR_TREE_LINES)\|^timing at clock_tree:\|^worst setup' $(TRIAL_BUILD)/6_clock_tree.log
+
+# Clock tree depth by level, registers by depth and their mean arrival, and what the derates on the
+# clock paths cost the worst setup path of each class, on one routed database, for the run records.
+# It judges nothing, but stops on a cell in the tree that it cannot place and on a class that
+# matches nothing.
+DEPTH_DB ?= $(FLOW_BUILD)/final.odb
+DEPTH_SDC ?= $(SDC_FUNC)
+DEPTH_SPEF ?= $(wildcard $(basename $(DEPTH_DB)).spef)
+DEPTH_LOG ?= $(SCRIPTS_BUILD)/clock_depth.log
+DEPTH_DESIGN ?= $(DESIGN_JSON)
+
+clock-depth:
+	$(call timing_run,scripts/clock_depth.tcl,CLOCK_DEPTH,$(DEPTH_LOG),$(DEPTH_DB),$(DEPTH_SDC),$(DEPTH_SPEF),,$(call design_period,$(DEPTH_DESIGN)),$(DEPTH_DESIGN))
