@@ -328,7 +328,9 @@ checks and the build. The status is that of the runs named in
        capture, with the DIN setup and hold of the macros' Liberty.
      - ``make loop-slack`` at each corner on the grade's routed database;
        ``make clock-report`` with the grade's windows
-     - passes; loop 1.064 ns, record macros 0.18 to 0.36 ns ahead
+     - passes; loop 1.064 ns, record macros 0.18 to 0.36 ns ahead. The
+       early bound of -0.40 ns is the plan's and conservative: the routed
+       paths allow about -1.05 ns (specification, "SRAM clock window")
    * - SG-2
      - The own checks read whatever SDC they were given, so a grade loop
        at -0.10 ns read with the 8.333 ns SDC would pass at +0.73 ns, and

@@ -80,14 +80,18 @@ power at the workload           37.4 mW              40.5 mW
 sustained pixel rate            114.9 Mpixel/s       127.7 Mpixel/s
 ==============================  ===================  ===================
 
-The grade's clock tree is deeper by about 0.34 ns at the slow corner, so
-the chip's tree must deliver ``clk`` to the grade's pin that much earlier
-again, against its own registers, than to the 120 MHz part's. Its timing
-models carry that latency in their arcs. Both parts take 0.9575 pixels a
-cycle on the testbench's sustained workload, on the RTL and on their final
-netlists, so the pixel rates follow from the clock. The grade's figures
-come from its sign-off and checks (``runs/speed-grade-133.rst``), the
-120 MHz part's from the sign-off of release 1.3 (``runs/eco-1.rst``).
+The grade's clock tree is deeper by about 0.34 ns at the slow corner (two
+more levels in its trunk, which the tree builder chose at 7.5 ns; the
+grade's run record, "Clock tree depth"), so the chip's tree must deliver
+``clk`` to the grade's pin that much earlier again, against its own
+registers, than to the 120 MHz part's. Its timing models carry that
+latency in their arcs. Both parts take 0.9575 pixels a cycle on the
+testbench's sustained workload, on the RTL and on their final netlists, so
+the pixel rates follow from the clock. The grade's figures come from its
+sign-off and checks (``runs/speed-grade-133.rst``), the 120 MHz part's
+from the sign-off of release 1.3 (``runs/eco-1.rst``), and the release
+build of commit a3f0697 gave the same figures for both
+(``runs/releases.rst``).
 
 Outline
 =======

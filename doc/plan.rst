@@ -704,15 +704,35 @@ coefficients       ``u_coef``                  -0.45 to 0.00 ns    -0.45 to -0.0
 (64x64)
 =================  ==========================  ==================  ==================
 
-For the grade's record macros, 0.40 ns of advance leaves the loop about
-0.1 ns by the budget above. The read needs about 0.1 ns of advance, since
-the grade's first routed layout gave it 0.086 ns of slack with the record
-macros 0.17 to 0.21 ns ahead, and 0.05 ns is added for the move between
-placement and the routed tree. The grade's narrower target at placement
-keeps the nearest feed from landing at the late end. The other classes have 0.6 ns or more on their writes and
-0.9 ns or more on their reads at 7.5 ns, so their window is wide. At
-8.333 ns every read has 0.8 ns more, and no advance is needed. The clock
-report checks these windows, in the override file for the grade
+The early bound of the grade's record class, -0.40 ns, is the plan's. It
+comes from the loop budget of the table above (about 0.25 ns at the 1.3
+advance of 0.25 to 0.29 ns), so that 0.40 ns of advance would leave the
+loop about 0.1 ns. It is conservative: that budget took the whole cut of
+0.833 ns in the period off the loop's 1.08 ns, but synthesis at 7.5 ns
+built a faster loop, and the routed grade (release 1.4, DEF MD5 104384d4)
+keeps 1.064 ns in the loop and 0.921 ns in the record writes at the slow
+corner, with the record macros 0.179 to 0.355 ns ahead (the grade's run
+record, "Worst paths by class"). Those paths lose setup one for one with
+the advance, so they would let each record macro go about 0.92 ns further
+than it is. Counted from the least advanced macro (-0.179 ns), less 0.05
+ns for the move between placement and the routed tree, the measured paths
+allow an early bound of about -1.05 ns. The reads gain setup from the
+advance and keep 2.04 ns of hold at the fast corner, and hold into the
+macros relaxes with it, so the writes and the loop set that bound. This
+figure is the basis for the record window of a later layout, which must be
+checked at routing, since no layout has been routed with such an advance.
+The clock report keeps -0.40 ns, the bound against which the release 1.4
+layout was checked.
+
+The read needs about 0.1 ns of advance, since the grade's routed layout
+with the 120 MHz part's placement target (run 1 of the grade's run record)
+gave it 0.086 ns of slack with the record macros 0.17 to 0.21 ns ahead,
+and 0.05 ns is added for the move between placement and the routed tree.
+The grade's narrower target at placement keeps the nearest feed from
+landing at the late end. The other classes have 0.6 ns or more on their
+writes and 0.9 ns or more on their reads at 7.5 ns, so their window is
+wide. At 8.333 ns every read has 0.8 ns more, and no advance is needed.
+The clock report checks these windows, in the override file for the grade
 (``g133/flow.tcl``) and in the flow settings for the 120 MHz part.
 
 Size and floorplan

@@ -13,6 +13,12 @@ kit's extra rules and ``--record`` renewed the grade's rows of
 ``runs/signoff.csv``, and from the project's checks on the same layout.
 The 120 MHz figures are those of release 1.3 (``runs/eco-1.rst``).
 
+.. image:: layout-133.png
+   :width: 480
+
+The grade's final layout (DEF MD5 104384d4), made by ``make g133-picture``:
+the outline, macro places and pins of release 1.2.
+
 Worst paths by class
 ====================
 
@@ -64,10 +70,12 @@ Fixes
 
 #. The first synthesis at 7.5 ns proved one contribution bit of record
    slice 3 (``g_word[1].contribution_word[63]``) unread and dropped it.
-   That layout (DEF MD5 2e67ac5f) passed a sign-off of its own with
-   0.277 ns of setup slack, but the paired equivalence of its final
-   netlist with the patched RTL ended inconclusive (exit 2), with the RTL's
-   register and the clock gate copies around it left without partners.
+   That layout (DEF MD5 2e67ac5f) passed the ten timing, power and drop
+   groups of sign-off that were run on it alone (``--only``: setup
+   0.277 ns, hold 0.074 ns; the other groups, the goals among them, were
+   not judged), but the paired equivalence of its final netlist with the
+   patched RTL ended inconclusive (exit 2), with the RTL's register and
+   the clock gate copies around it left without partners.
    The grade's synthesis now keeps every register that the 1.3 synthesis
    kept (``SYNTH_KEEP_ALSO``), so both parts hold the same 9,260
    registers. The kept bit loads ``word`` a little more, and it is the
@@ -157,7 +165,8 @@ The SRAM clock offsets are against the mean arrival at every register
 clock pin, as ``make clock-report`` measures them for the window check.
 The grade's tree is deeper (mean latency 2.149 against 1.748 ns at
 sign-off, 1.960 against 1.616 ns by the clock report), which the chip
-allows for with the grade's own timing models. The power rose by
+allows for with the grade's own timing models ("Clock tree depth" below
+gives the cause). The power rose by
 3.1 mW, less than the 11% of the frequency (41.6 mW), since the grade's
 registers needed 83 fewer gate copies, and it stays 4.5 mW under the
 goal.
@@ -215,6 +224,98 @@ and of the density configuration on its GDS (``build/signoff/density-133``)::
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1108.56, 791.91) in
     SIGNOFF PARTIAL ocu_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mut
 
+
+Clock tree depth
+================
+
+``make clock-depth`` (commit 8bcf1d2) walks each routed tree from the
+clock port, on the final layouts of the two parts (1.3, DEF 60c8f43d, at 8.333 ns; the
+grade, DEF 104384d4, at 7.5 ns). A register's depth is the number of
+buffers and clock gates between the port and its clock pin.
+
+===========================================  ====================  ====================
+figure                                       120 MHz part (1.3)    133 MHz grade
+===========================================  ====================  ====================
+levels of the tree                           9                     12
+register depth, mean                         8 to 9, 9.00          10 to 12, 10.98
+mean register clock arrival, slow            1.616 ns              1.960 ns
+trunk (cells above the first gate level)     25 cells, 5 levels    33 cells, 7 levels
+mean fan-out of trunk levels 1, 2, 3, ...    1, 2, 2.5, 3.2, 3.9   1, 1, 2, 1.5, 4, 1.1
+clock gates and their levels                 476, levels 6 to 9    393, levels 8 to 12
+registers a gate, mean and most              14.9, 94              18.0, 128
+cells above a gated register's gate, mean    5.93                  7.87
+cells from the gate down, gate included      3.06                  3.09
+buffers below the gates                      1,475                 1,478
+===========================================  ====================  ====================
+
+The two extra levels lie all in the trunk, above the clock gates. From
+each gate down the trees are alike (3.06 and 3.09 cells, 1,475 and 1,478
+buffers), so the grade's 83 fewer gate copies, with 18.0 registers a gate
+against 14.9, did not deepen its tree. The grade's trunk does not branch
+where the 1.3 trunk does: its root buffer sits about 210 um from the clock
+pin (at 20, 1459 um, against 545 um in 1.3), and it and the next buffer,
+with one load each, carry the clock to the middle of the die (1182, 783
+um) before the first branch, and at level 6 each of the 12 cells drives
+one cell. The 1.3 trunk branches from its second level on and has 16
+branches by its fifth.
+
+Trials of the tree stage alone (``make tree-trial`` at commit 8bcf1d2, the
+stage 6 script on a copy of a placed database; ``tools/README.rst`` quotes
+their lines) show what makes the difference. The first and third rows
+repeat the trees of the 1.2 and grade layouts exactly:
+
+==========  ========  ========================  ======  ===================  =======================
+placement   period    tree                      levels  latency, slow (ns)   setup after the stage
+==========  ========  ========================  ======  ===================  =======================
+1.2         8.333 ns  timed (the flow's)        8-9     1.746 to 1.846       0.810 ns
+1.2         7.5 ns    timed                     10-11   1.980 to 2.069       0.098 ns
+grade       7.5 ns    timed (the flow's)        10-12   2.068 to 2.169       0.154 ns
+grade       7.5 ns    without timing the data   8-9     1.782 to 1.878       -0.018 ns
+                      paths
+==========  ========  ========================  ======  ===================  =======================
+
+The period makes the difference, not the grade's netlist or placement: the
+1.2 placement, whose tree the 1.3 change kept, gets about the grade's
+depth at 7.5 ns. At 8.333 ns the tree builder notes that it paired far
+cells in the upper levels, and neither 7.5 ns build notes it. Built
+without timing the data paths, the grade's tree has the depth and latency
+of the 1.2 tree, but the stage's repair then leaves -0.018 ns of setup
+slack against 0.154 ns with the timed tree. So the depth is the tree
+builder's own choice for the data paths at 7.5 ns, and it paid for itself
+at that stage. Whether an untimed tree ends better after routing was not
+tried.
+
+What the depth costs under the 5% OCV derates: ``make clock-depth`` times
+the worst setup path of each class with the SDC's derates and again with
+the clock paths underated, the common part of launch and capture clocks
+given back in both. The difference is what the derates on the clock paths
+take from that class:
+
+===================  ==================  ==================
+class                120 MHz part (1.3)  133 MHz grade
+===================  ==================  ==================
+512x64 read          0.069 ns            0.107 ns
+512x64 write         0.087 ns            0.120 ns
+item-7 loop          0.101 ns            0.103 ns
+run accumulators     0.098 ns            0.064 ns
+256x32 read          0.031 ns            0.097 ns
+pixel inputs         0.160 ns            0.195 ns
+``raw_in``           0.161 ns            0.196 ns
+results out          0.097 ns            0.096 ns
+all classes          0.031 to 0.161 ns   0.064 to 0.196 ns
+===================  ==================  ==================
+
+On the class that binds, the 512x64 read, the deeper tree costs about
+0.04 ns of derate (0.107 against 0.069 ns), against the 0.193 ns that the
+read keeps. The ports' inputs pay about 0.035 ns more, with 1 ns or more
+left. The loop, whose launch and capture registers share most of their
+tree, pays the same in both parts.
+
+To try at the grade's next layout: the tree built without timing the data
+paths (the tree builder's option is named in ``tools/README.rst``),
+judged at global route against the timed tree's 0.163 ns there, with the
+SRAM clock target at placement set again, since the record macros' feeds
+follow the tree. The grade is not laid out again for it in release 1.4.
 
 Release build
 =============

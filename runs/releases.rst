@@ -1,0 +1,70 @@
+========
+Releases
+========
+
+Each release is named by its commit. Its release build is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit, beside a copy
+of the locked files (the limits, the testbench and the bench cases), with
+an empty HOME. The RTL was frozen for release 1.0 at commit 2447af6 and
+changed once more for release 1.1 (the clock gates, and the scorer lanes'
+own first-stage registers, commit 77779a1). Releases 1.2 to 1.4 keep that
+RTL, and 1.3 and 1.4 change it only through the patch in ``eco/``, which
+make applies to a copy. No target has been relaxed, and each release still
+builds from its own commit with the locked files.
+
+=======  =======  ===========================================  ==========================
+release  commit   what it is                                   record
+=======  =======  ===========================================  ==========================
+1.0      3db5468  first release, frozen RTL                    ``release.rst``
+1.1      913776d  clock gates in the RTL, spares, decap        ``release-1.1.rst``,
+                                                               ``power-recovery.rst``
+1.2      9cb4950  base layers laid again: decap in every gap,  ``release-1.2.rst``
+                  gate copies by region, shift-mode models
+1.3      1c1d609  metal-only change on the 1.2 layout: the     ``eco-1.rst``
+                  limit grade
+1.4      a3f0697  the 133 MHz speed grade beside the 120 MHz   ``speed-grade-133.rst``
+                  part (release 1.3), and the delay of a
+                  result behind a dropped empty record
+=======  =======  ===========================================  ==========================
+
+The 120 MHz part that ships is release 1.3. Its layout, DEF and views are
+rebuilt unchanged by every later commit. The earlier release records keep
+the figures that the README gave for them when they were current.
+
+Release 1.4
+===========
+
+Release 1.4 is commit a3f0697. It adds a 133 MHz speed grade of the block
+for a faster sorter line in the same SoC slot. The grade is the function
+of release 1.3 from the same RTL, synthesized and laid out again at
+7.5 ns on the outline, pins, macro places and grid of 1.2, with its own
+sign-off configuration (``signoff/ocu_133.toml``) and views
+(``views/g133/``). Its layout closed with one value of its own, the SRAM
+clock target at placement, and its sign-off with the kit's extra rules
+(commit 56920b8, DEF MD5 104384d4) gave SIGNOFF PASS with the goals
+``period_ns`` at most 7.5 and power at most 45.0 mW. Release 1.4 also
+states when a result comes after a dropped empty record, and tests it with
+the case ``limit_0``.
+
+The release build of commit a3f0697 ended with exit 0 in 77 minutes
+(``speed-grade-133.rst``, "Release build")::
+
+    SIGNOFF PASS ocu: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ocu_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ocu_133: 31 passed; not applicable: frozen, levels, faults
+
+The three density runs were open on TM2.c alone, the project's own checks
+passed on 1.3 and on the grade, and the DEF files equalled those of the
+recorded runs: 1.2 da05e273, 1.3 60c8f43d and the grade 104384d4. Clean
+clones of 3db5468, 913776d, 9cb4950 and 1c1d609 beside the same locked
+files passed ``lock``, ``design`` and ``bench``.
+
+After release 1.4
+=================
+
+The commits after a3f0697 correct the records of release 1.4 and add two
+reports for them, ``make clock-depth`` and ``make tree-trial``. They change
+no RTL, patch, constraint, layout script, override file, sign-off
+configuration or committed view, so ``make signoff`` builds the same three
+DEF files, and the release build of a3f0697 stands for them. The figures
+of the README's targets table are those of that release build.
