@@ -343,6 +343,10 @@ and ``bench`` passed, so releases 1.0 to 1.3 still build from their
 commits. ``.ci/run`` passed on a clean clone of a3f0697 in 6 minutes 42
 seconds.
 
+The density configuration was run again on the grade's GDS on 2026-12-23,
+with the same sign-off version (1.6d). In 16 minutes, TM2.c was again its
+only failed rule, so the pending row stays.
+
 Not run or not judged: dynamic drop, glitch power, the insides of the
 SRAMs (black boxes in LVS), the chip-level TopMetal2 density (the grade's
 density run is open on TM2.c alone, as for 1.2 and 1.3), and an
