@@ -62,8 +62,9 @@ files passed ``lock``, ``design`` and ``bench``.
 After release 1.4
 =================
 
-The commits after a3f0697 correct the records of release 1.4 and add two
-reports for them, ``make clock-depth`` and ``make tree-trial``. They change
+The commits after a3f0697 correct the records of release 1.4 (commit
+196d17b) and add two reports for them, ``make clock-depth`` and ``make
+tree-trial`` (commits 387e821 and 8bcf1d2). They change
 no RTL, patch, constraint, layout script, override file, sign-off
 configuration or committed view, so ``make signoff`` builds the same three
 DEF files, and the release build of a3f0697 stands for them. The figures
