@@ -69,3 +69,11 @@ no RTL, patch, constraint, layout script, override file, sign-off
 configuration or committed view, so ``make signoff`` builds the same three
 DEF files, and the release build of a3f0697 stands for them. The figures
 of the README's targets table are those of that release build.
+
+To show it, the same release build ran on a clean clone of commit b77cd14
+(the last of the corrections but for this paragraph and a note in the
+grade's run record) on 2026-12-23 and ended with exit 0 in 80 minutes:
+SIGNOFF PASS for ``ocu`` (31 checks), ``ocu_eco1`` (32) and ``ocu_133``
+(31), the three density runs open on TM2.c alone, the project's own
+checks and the paired equivalence (exit 0) passing on 1.3 and on the
+grade, and the DEF files equal to da05e273, 60c8f43d and 104384d4.

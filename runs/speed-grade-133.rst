@@ -96,6 +96,14 @@ The placement target (-0.42 ns at global placement), the repair margins
 and the placement settings stay those of 1.2, because every other class
 met 7.5 ns with them.
 
+The first layout's worst setup slack at global placement was -1.821 ns,
+on a run accumulator path (``pixel_class`` to ``class_count``), which the
+repair after the tree mended; the netlist that keeps the register placed
+at -0.188 ns, within the target. The README of release 1.4 gave the first
+figure for the grade, and the corrected README gives the second. The four
+layouts are rows of the runs index (``runs/README.rst``) with their
+periods, stage figures and DEF files.
+
 What failed on the way
 ======================
 
