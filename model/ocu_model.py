@@ -20,6 +20,8 @@ PIXEL_LIMIT = 65535
 REC_SUM_BITS = 28
 REC_COUNT_BITS = 16
 GRADES = 8
+# Grade of every limit piece, whatever the discriminant gives
+LIMIT_GRADE = GRADES - 1
 FEATURES = BANDS + CLASSES
 COEF_WORDS = 42
 ACC_BITS = 49
@@ -469,6 +471,10 @@ class Ocu:
         if scores.count(scores[grade]) > 1:
             self.ties += 1
         self.objects += 1
+        # A limit piece holds only part of its object, so it carries the limit grade and the
+        # scheduler diverts it on the grade alone
+        if limit:
+            grade = LIMIT_GRADE
         self.outputs.append(Output(0, result_word(grade, limit, record, last_line), kind, index))
 
     def _frame_end(self, index):

@@ -376,8 +376,8 @@ def test_dropped_run_continues_nothing():
 
 # Pixel limit
 
-def limit_frame(lines, width=256):
-    beats = setup(width)
+def limit_frame(lines, width=256, biases=(0,) * 8):
+    beats = setup(width, biases=biases)
     for runs in lines:
         beats += rect_line(width, runs)
     return beats
@@ -386,7 +386,7 @@ def limit_frame(lines, width=256):
 def test_limit_reached_exactly_by_a_run_then_no_second_result():
     lines = [[(0, 255)]] * 255 + [[(0, 254)], []]
     outputs = m.run(limit_frame(lines) + end_frame())
-    assert results(outputs) == [result(65535, 0, 255, 255, limit=1)]
+    assert results(outputs) == [result(65535, 0, 255, 255, grade=7, limit=1)]
     assert outputs[1].kind == m.KIND_LIMIT
     assert summaries(outputs)[-1]["objects"] == 1
 
@@ -402,7 +402,7 @@ def test_limit_passed_by_a_run():
     lines = [[(0, 19)]] + [[(0, 255)]] * 255 + [[(0, 240)], []]
     beats = limit_frame(lines)
     outputs = m.run(beats + end_frame())
-    assert results(outputs) == [result(65300, 0, 255, 256, limit=1), result(241, 0, 240, 256)]
+    assert results(outputs) == [result(65300, 0, 255, 256, grade=7, limit=1), result(241, 0, 240, 256)]
     assert outputs[1].kind == m.KIND_LIMIT
     assert outputs[1].beat == len(beats) - 512 + 241
 
@@ -411,14 +411,14 @@ def test_dr19_add_then_fold_past_the_limit():
     # A = 60,000 and B = 5,000; the ADD gives 61,000, and the FOLD would pass 65,535
     lines = [[(0, 499)]] * 110 + [[(0, 499), (502, 1001)]] * 10 + [[(1, 1000)], []]
     outputs = m.run(limit_frame(lines, width=1024) + end_frame())
-    assert results(outputs) == [result(61000, 0, 1000, 120, limit=1), result(5000, 502, 1001, 120)]
+    assert results(outputs) == [result(61000, 0, 1000, 120, grade=7, limit=1), result(5000, 502, 1001, 120)]
     assert [item.kind for item in outputs[1:3]] == [m.KIND_LIMIT, m.KIND_EMPTY_LINE]
 
 
 def test_fold_reaches_the_limit_exactly():
     lines = [[(0, 499)]] * 110 + [[(0, 499), (502, 1001)]] * 9 + [[(0, 499), (502, 536)]] + [[(1, 1000)], []]
     outputs = m.run(limit_frame(lines, width=1024) + end_frame())
-    assert results(outputs) == [result(65535, 0, 1001, 120, limit=1)]
+    assert results(outputs) == [result(65535, 0, 1001, 120, grade=7, limit=1)]
 
 
 def test_limit_close_waits_behind_queued_closes():
@@ -468,6 +468,43 @@ def test_limit_0_closes_an_empty_record_first_on_a_quiet_line():
     assert len(closes) == 2 and closes[1][0] == beat and closes[1][3] > 0
     assert [item.kind for item in model.outputs if item.beat == beat] == [m.KIND_LINE_END]
     assert all(item.kind != m.KIND_EMPTY_LINE for item in model.outputs)
+
+
+# Limit grade
+
+TWO_BODIES = [[(0, 499)]] * 110 + [[(0, 499), (502, 1001)]] * 9
+LIMIT_FRAMES = {
+    "run_reaches": (256, [[(0, 255)]] * 255 + [[(0, 254)], []]),
+    "run_passes": (256, [[(0, 19)]] + [[(0, 255)]] * 255 + [[(0, 240)], []]),
+    "fold_reaches": (1024, TWO_BODIES + [[(0, 499), (502, 536)], [(1, 1000)], []]),
+    "fold_passes": (1024, TWO_BODIES + [[(0, 499), (502, 1001)], [(1, 1000)], []]),
+}
+
+
+@pytest.mark.parametrize("grade", [0, 5])
+@pytest.mark.parametrize("name", LIMIT_FRAMES)
+def test_limit_result_carries_grade_7_whatever_the_discriminant_gives(name, grade):
+    width, lines = LIMIT_FRAMES[name]
+    biases = [0] * m.GRADES
+    biases[grade] = 1
+    words = m.coef_words(ZERO_WEIGHTS, biases)
+    outputs = m.run(limit_frame(lines, width, biases) + end_frame())
+    graded = results(outputs)
+    assert sum(item["limit"] for item in graded) == 1
+    for item in graded:
+        assert m.best_grade(m.grade_scores(words, m.Record(pixels=item["pixels"]))) == grade
+        assert item["grade"] == (7 if item["limit"] else grade), item
+
+    # Frame summary
+    assert outputs[-1].data == m.summary_word(len(graded), 0, len(lines), 0)
+
+
+def test_result_without_the_flag_keeps_its_discriminant_grade():
+    for grade in range(m.GRADES):
+        biases = [0] * m.GRADES
+        biases[grade] = 1
+        outputs = m.run(setup(4, biases=biases) + row_beats(".##.") + end_frame())
+        assert results(outputs) == [result(2, 1, 2, 0, grade=grade)]
 
 
 # Scorer
@@ -543,7 +580,8 @@ def _is_checksum_set(words):
 
 
 def test_checksum_frames_give_grade_zero():
-    """Every result graded under the checksum set is exact in the model, so its grade is 0."""
+    """Every result graded under the checksum set is exact in the model, so its grade is 0. Limit
+    results carry grade 7 instead and are skipped."""
     graded = 0
     for case_function in gen_cases.CASES:
         case = case_function()
@@ -552,7 +590,7 @@ def test_checksum_frames_give_grade_zero():
         for tuser, tlast, data in case.expanded():
             model.step(tuser, tlast, data)
             for item in model.outputs[seen:]:
-                if not item.last and _is_checksum_set(model.coef):
+                if not item.last and _is_checksum_set(model.coef) and not m.unpack_result(item.data)["limit"]:
                     assert m.unpack_result(item.data)["grade"] == 0, (case.name, item)
                     graded += 1
             seen = len(model.outputs)
