@@ -52,8 +52,8 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=peak",
+      "+test=workload +idle=0",
+      "+test=workload +case=belt +idle=0",
       "+test=peak +idle=0",
       "+test=shapes",
       "+test=shapes +stalls=short +seed=3",

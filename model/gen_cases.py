@@ -317,6 +317,55 @@ def case_workload():
     return case
 
 
+def case_belt():
+    """The sustained belt workload with its items at random places: 256 cells of 8 pixels, a
+    run x = 8c + 1 to 8c + 6 in cell c, a joining run x = 8c + 1 to 8c + 14 over cells c and
+    c + 1. Each line after the first holds 16 joining runs under two single-cell runs of the
+    line before (16 folds), 75 runs that go on in a cell of their object, and 37 new runs in
+    cells that neither line uses (37 new labels), and 21 runs of the line before end (21
+    closes)."""
+    case = Case("belt", 121)
+    width = 2048
+    cells = width // 8
+    case.setup("by_class", width, 0, seed=21)
+    rng = case.rng
+
+    # A run is (first cell, cell count, object class)
+    line_runs = [(cell, 1, case.foreground_class()) for cell in sorted(rng.sample(range(cells), 128))]
+    for line in range(40):
+        if line > 0:
+            previous = line_runs
+            singles = {cell: index for index, (cell, count, _) in enumerate(previous) if count == 1}
+            pairs = [cell for cell in sorted(singles) if cell + 1 in singles]
+            rng.shuffle(pairs)
+            joined = set()
+            joins = []
+            for cell in pairs:
+                if len(joins) == 16:
+                    break
+                if cell in joined or cell + 1 in joined:
+                    continue
+                joined.update((cell, cell + 1))
+                top = previous[singles[rng.choice((cell, cell + 1))]][2]
+                joins.append((cell, 2, top))
+            assert len(joins) == 16, f"line {line}: {len(joins)} joins"
+            others = [run for run in previous if not (run[1] == 1 and run[0] in joined)]
+            assert len(others) == 96
+            ended = set(rng.sample(range(len(others)), 21))
+            going = [(run[0] + rng.randint(0, run[1] - 1), 1, run[2])
+                     for index, run in enumerate(others) if index not in ended]
+            used = set()
+            for cell, count, _ in previous:
+                used.update(range(cell, cell + count))
+            free = [cell for cell in range(cells) if cell not in used]
+            new = [(cell, 1, case.foreground_class()) for cell in rng.sample(free, 37)]
+            line_runs = sorted(joins + going + new)
+        assert len(line_runs) == 128
+        case.run_line(width, [(8 * cell + 1, 8 * (cell + count) - 2, top) for cell, count, top in line_runs])
+    case.end()
+    return case
+
+
 def case_peak():
     case = Case("peak", 102)
     width = 2048
@@ -894,7 +943,7 @@ def case_empty_limit():
     return case
 
 
-CASES = [case_workload, case_peak, case_shapes, case_limit, case_overflow, case_config,
+CASES = [case_workload, case_belt, case_peak, case_shapes, case_limit, case_overflow, case_config,
          case_backpressure, case_reset, case_random1, case_random2,
          case_pending, case_limit_grade, case_empty_limit]
 
@@ -950,8 +999,8 @@ def main():
         print(f"{case.name:14s} {len(case.records):8d} {model.beats:8d} {results:8d} {summaries:9d} {len(text_in):9d}")
         if len(text_in) >= 2_000_000:
             raise SystemExit(f"{case.name}.in is too large")
-        if case.name == "workload":
-            _check_workload(model)
+        if case.name in ("workload", "belt"):
+            _check_workload(case.name, model)
         paths = [(args.out / f"{case.name}.in", text_in), (args.out / f"{case.name}.out", text_out)]
         for path, text in paths:
             if args.check:
@@ -969,23 +1018,27 @@ def main():
         return
 
     print(f"total beats {total_beats}, grade wins {grade_wins}, tied results {ties}")
-    # An exact limit needs 65,535 pixels in one object, so limit_0 alone adds 66,351 beats
-    if total_beats > 520_000:
-        raise SystemExit("more than 520,000 beats in all")
+    # An exact limit needs 65,535 pixels in one object, so limit_0 alone adds 66,351 beats,
+    # and the belt case's 40 full lines add 81,965
+    if total_beats > 600_000:
+        raise SystemExit("more than 600,000 beats in all")
     if min(grade_wins) == 0 or ties == 0:
         raise SystemExit("some grade never wins, or no result ties")
     if stale:
         raise SystemExit(f"out of date: {' '.join(stale)}")
 
 
-def _check_workload(model):
+def _check_workload(name, model):
+    """Every line but the first of the frame has the counts of the sustained belt workload."""
     steady = [stats for stats in model.line_stats if stats["frame"] == 1 and stats["line"] >= 1]
     first = steady[0]
     for stats in steady:
         shape = (stats["runs"], stats["folds"], stats["inits"], stats["closes"], stats["dropped"])
         if shape != (first["runs"], first["folds"], first["inits"], first["closes"], 0) or stats["runs"] != 128:
-            raise SystemExit(f"workload line {stats['line']} is not in steady state: {stats}")
-    print(f"workload steady lines {len(steady)}: runs {first['runs']}, folds {first['folds']}, "
+            raise SystemExit(f"{name} line {stats['line']} is not in steady state: {stats}")
+        if (stats["runs"], stats["folds"], stats["inits"], stats["closes"]) != (128, 16, 37, 21):
+            raise SystemExit(f"{name} line {stats['line']} does not have the workload's counts: {stats}")
+    print(f"{name} steady lines {len(steady)}: runs {first['runs']}, folds {first['folds']}, "
           f"new labels {first['inits']}, closes {first['closes']}")
 
 

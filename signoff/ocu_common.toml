@@ -36,3 +36,9 @@ reason = "asynchronous reset pin, released through the two-flop synchronizer in 
 [[goal]]
 figure = "power_mw"
 max = 45.0
+
+# Sustained belt workload, every run that measures it: the evenly spaced lanes and the items at
+# random places, each with a beat offered in every cycle
+[[goal]]
+figure = "bench_min_sustained_throughput"
+min = 0.95
