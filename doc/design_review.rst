@@ -207,10 +207,18 @@ layout runs at the RTL freeze (see the README).
      - passes
    * - DR-25
      - Lowest-free-first allocation reuses labels whose fetch is pending
-       and stalls the input for about 800 cycles a line.
+       and stalls the input for about 800 cycles a line. Rotating
+       allocation alone still reaches labels closed at the last line end
+       when the workload's items lie at random places (about 96 labels
+       free, 37 taken a line), and the input then stops for up to 1,000
+       cycles at an ``INIT`` (0.90 to 0.94 pixel per cycle).
      - serious
-     - Rotating allocation from the last label allocated.
-     - ``workload`` (``FIGURE sustained_throughput``)
+     - Rotating allocation from the last label allocated, passing over the
+       labels of the last close pass while another label is free. The
+       close pass searches above the last label closed, a ``CLOSE`` every
+       3 cycles.
+     - ``workload +idle=0`` and ``workload +case=belt +idle=0``
+       (``FIGURE sustained_throughput``)
      - passes
    * - DR-26
      - A limit hit after a bypass finds the old record only in the

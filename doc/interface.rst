@@ -223,6 +223,9 @@ fetches)                   two matcher commands when the scorer asks. The
                            closed label that no later command touches
                            before its ``INIT``, and an ``INIT`` of a label
                            with a pending fetch waits for that fetch.
+                           Allocation passes over the labels of the last
+                           close pass while another label is free, so
+                           such a wait is rare.
 one record, back-to-back   A command that targets the label of the command
 updates                    before it takes the updated record through the
                            bypass, so it always sees the previous update.

@@ -191,12 +191,30 @@ label in ascending order, frees all labels and empties the previous-line
 run list.
 
 A new label is the first free label above the last one allocated, in
-rotating order (after reset and after each frame end the search starts at
-0). Rotating keeps a recently closed label, whose record may not yet be
-fetched, out of use as long as possible. A closed label counts as free
-for allocation and for the drop decision whether or not its record has
-been fetched. An ``INIT`` of a label whose fetch is still pending waits
-for the fetch, which changes timing only.
+rotating order, the last one allocated being the last candidate (after
+reset and after each frame end the search starts at 0). Labels that the
+last close pass closed, at a line-end or a frame-end token, are passed
+over while any other label is free. Only when every free label was closed
+by that pass does the search take the first of them in the same order.
+A closed label counts as free for the drop decision whether or not its
+record has been fetched. An ``INIT`` of a label whose fetch is still
+pending waits for the fetch, which changes timing only.
+
+We pass over the last pass's labels because their records are the ones
+that may still wait for the scorer. While an ``INIT`` waits, the matcher
+can retire no run, and the run queue and then ``s_axis_tready`` stop
+behind it. A label closed at an earlier line end was queued at least a
+whole line before, and the scorer, at about 58 cycles a record with four
+lanes, has fetched it by then unless that line end closed more than
+about 37 labels or the results are held at ``m_axis``. For example, take
+labels 40 to 60 closing at the end of line 9 and the pointer at 35 during
+line 10. Line 10's new runs take 36 to 39 and then 61 upward. During line
+11 labels 40 to 60 are candidates again, and line 11's closes are passed
+over instead.
+
+The close pass at a token searches for the next label to close above the
+last one closed, so it does not wait for that label's state to change,
+and the matcher issues a ``CLOSE`` every 3 cycles.
 
 Links
 -----
@@ -529,7 +547,8 @@ command                                 cycles
 ======================================  ======
 
 On the sustained belt workload (128 runs, 16 folds, 37 new labels and 21
-closes a line) the port is busy about 1,250 of the 2,156 cycles that a
+closes a line, with the items at random positions along the line and a
+pixel offered in every cycle) the port is busy about 1,250 of the 2,156 cycles that a
 line may take at 0.95 pixel per cycle. A limit close waits until every
 close already queued has been fetched and the scorer is free, loads the
 old record into the feature buffer, and then writes both words.
@@ -558,7 +577,8 @@ group                              gates  enable
 run queue entries                  4      the entry is written
 close queue entries                32     a close is pushed into the entry
 label pool state vectors           16     a request names a label of the slice of
-                                          16, or a line or frame ends
+                                          16, a line or frame ends, or a close
+                                          pass starts
 pending fetch bits                 16     a fetch or a close names a label of the
                                           slice of 16
 last-record words                  8      the slice updates that word
@@ -749,8 +769,10 @@ The plan's estimate of about
 31,000 cells counted the logic around the flops too low (the label
 pool's 256 labels of state and search, the four 400-bit run queue
 entries, and the scorer's feature buffer and close queue). ``LANES`` = 2
-and 3 save about 7,000 and 3,600 cells but miss the sustained throughput
-target (0.918 and 0.941), so ``LANES`` is 4. The record of the first
+and 3 save about 7,000 and 3,600 cells and meet the sustained throughput
+target on the belt case (0.9888 and 0.9886 in RTL simulation), but only
+up to about 22 and 32 closes a line, against 36 at four lanes, so
+``LANES`` is 4. The record of the first
 synthesis in ``runs/`` gives the counts per unit.
 
 The outline follows from 52% starting utilization at RTL freeze. The

@@ -317,14 +317,15 @@ def case_workload():
     return case
 
 
-def case_belt():
+def case_belt(seed=121, closes=21):
     """The sustained belt workload with its items at random places: 256 cells of 8 pixels, a
     run x = 8c + 1 to 8c + 6 in cell c, a joining run x = 8c + 1 to 8c + 14 over cells c and
     c + 1. Each line after the first holds 16 joining runs under two single-cell runs of the
     line before (16 folds), 75 runs that go on in a cell of their object, and 37 new runs in
     cells that neither line uses (37 new labels), and 21 runs of the line before end (21
-    closes)."""
-    case = Case("belt", 121)
+    closes). Other seeds and close counts, with as many more new runs, are written on request."""
+    case = Case("belt", seed)
+    case.counts = (128, 16, 16 + closes, closes)
     width = 2048
     cells = width // 8
     case.setup("by_class", width, 0, seed=21)
@@ -351,14 +352,14 @@ def case_belt():
             assert len(joins) == 16, f"line {line}: {len(joins)} joins"
             others = [run for run in previous if not (run[1] == 1 and run[0] in joined)]
             assert len(others) == 96
-            ended = set(rng.sample(range(len(others)), 21))
+            ended = set(rng.sample(range(len(others)), closes))
             going = [(run[0] + rng.randint(0, run[1] - 1), 1, run[2])
                      for index, run in enumerate(others) if index not in ended]
             used = set()
             for cell, count, _ in previous:
                 used.update(range(cell, cell + count))
             free = [cell for cell in range(cells) if cell not in used]
-            new = [(cell, 1, case.foreground_class()) for cell in rng.sample(free, 37)]
+            new = [(cell, 1, case.foreground_class()) for cell in rng.sample(free, 16 + closes)]
             line_runs = sorted(joins + going + new)
         assert len(line_runs) == 128
         case.run_line(width, [(8 * cell + 1, 8 * (cell + count) - 2, top) for cell, count, top in line_runs])
@@ -975,7 +976,15 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     parser.add_argument("--only", metavar="NAME",
                         help="write or compare just the case NAME, also one that the set leaves out")
+    parser.add_argument("--belt-seed", type=int, metavar="N", help="seed of the case belt, with --only belt and --out")
+    parser.add_argument("--belt-closes", type=int, metavar="N",
+                        help="closes a line in the case belt, with --only belt and --out")
     args = parser.parse_args()
+    if args.belt_seed is not None or args.belt_closes is not None:
+        if args.only != "belt" or args.out == CASE_DIR:
+            raise SystemExit("--belt-seed and --belt-closes need --only belt and --out")
+        belt_options = {"seed": args.belt_seed or 121, "closes": 21 if args.belt_closes is None else args.belt_closes}
+        CASES[CASES.index(case_belt)] = lambda: case_belt(**belt_options)
 
     grade_wins = [0] * m.GRADES
     ties = 0
@@ -1000,7 +1009,7 @@ def main():
         if len(text_in) >= 2_000_000:
             raise SystemExit(f"{case.name}.in is too large")
         if case.name in ("workload", "belt"):
-            _check_workload(case.name, model)
+            _check_workload(case, model)
         paths = [(args.out / f"{case.name}.in", text_in), (args.out / f"{case.name}.out", text_out)]
         for path, text in paths:
             if args.check:
@@ -1028,15 +1037,17 @@ def main():
         raise SystemExit(f"out of date: {' '.join(stale)}")
 
 
-def _check_workload(name, model):
+def _check_workload(case, model):
     """Every line but the first of the frame has the counts of the sustained belt workload."""
+    name = case.name
+    counts = getattr(case, "counts", (128, 16, 37, 21))
     steady = [stats for stats in model.line_stats if stats["frame"] == 1 and stats["line"] >= 1]
     first = steady[0]
     for stats in steady:
         shape = (stats["runs"], stats["folds"], stats["inits"], stats["closes"], stats["dropped"])
         if shape != (first["runs"], first["folds"], first["inits"], first["closes"], 0) or stats["runs"] != 128:
             raise SystemExit(f"{name} line {stats['line']} is not in steady state: {stats}")
-        if (stats["runs"], stats["folds"], stats["inits"], stats["closes"]) != (128, 16, 37, 21):
+        if (stats["runs"], stats["folds"], stats["inits"], stats["closes"]) != counts:
             raise SystemExit(f"{name} line {stats['line']} does not have the workload's counts: {stats}")
     print(f"{name} steady lines {len(steady)}: runs {first['runs']}, folds {first['folds']}, "
           f"new labels {first['inits']}, closes {first['closes']}")

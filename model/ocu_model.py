@@ -223,6 +223,8 @@ class Ocu:
         self.coef = [None] * 64
         self.in_packet = False
         self.frame = 0
+        # labels closed by the last close pass, at a line end or a frame end
+        self.recent = set()
         self._clear_frame()
 
     def _clear_frame(self):
@@ -366,12 +368,21 @@ class Ocu:
         return root
 
     def _allocate(self):
+        """The first free label above the last one allocated, in rotating order, that the
+        last close pass did not close, or else the first free label."""
+        fallback = None
         for step in range(1, LABELS + 1):
             label = (self.last_allocated + step) % LABELS
-            if self.state[label] == FREE:
+            if self.state[label] != FREE:
+                continue
+            if label not in self.recent:
                 self.last_allocated = label
                 return label
-        return None
+            if fallback is None:
+                fallback = label
+        if fallback is not None:
+            self.last_allocated = fallback
+        return fallback
 
     def _match(self, run):
         self.stats["runs"] += 1
@@ -439,6 +450,7 @@ class Ocu:
         self.tokens += 1
         quiet = self.line_runs == 0 and self.x + 1 >= QUIET_LINE_PIXELS
         kind = KIND_EMPTY_LINE if quiet else KIND_LINE_END
+        self.recent = set()
         for label in range(LABELS):
             if self.state[label] == LIVE and not self.continued[label]:
                 # An empty record left by an exact limit gives no result, but its fetch still
@@ -460,6 +472,7 @@ class Ocu:
     def _close(self, label, kind, index):
         record = self.records[label]
         self.state[label] = FREE
+        self.recent.add(label)
         self.records[label] = Record()
         if record.pixels > 0:
             self._emit_result(record, 0, self.last_line[label], kind, index)
@@ -478,6 +491,7 @@ class Ocu:
         self.outputs.append(Output(0, result_word(grade, limit, record, last_line), kind, index))
 
     def _frame_end(self, index):
+        self.recent = set()
         for label in range(LABELS):
             if self.state[label] == LIVE:
                 self._close(label, KIND_FRAME_END, index)

@@ -2,8 +2,9 @@
 // Every label is free, live or merged, and a merged label ages through two line ends
 // before it is free again. Requests from the matcher are registered and reach the state
 // vectors one cycle later. One search unit serves both allocation (first free label above
-// the last one allocated) and closing (lowest live label to close), and its result is
-// marked valid only once it reflects every request made so far.
+// the last one allocated, passing over the labels of the last close pass while others are
+// free) and closing (next live label to close above the last one closed), and its result
+// is marked valid only once it reflects every request made so far.
 module ocu_label_pool
   import ocu_pkg::*;
 (
@@ -34,8 +35,11 @@ module ocu_label_pool
   output logic [LABEL_BITS-1:0] candidate_label
 );
 
-  // A request reaches the search result four cycles after it is made
+  // A request reaches the search result four cycles after it is made. A close reaches it
+  // in three, because the next close search starts above the label closed and so does
+  // not wait for that label's state to change.
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+  localparam logic [1:0] CLOSE_SETTLE_CYCLES = 2'd2;
 
   logic                  allocate_q;
   logic                  close_q;
@@ -46,18 +50,25 @@ module ocu_label_pool
   logic [LABEL_BITS-1:0] label_q;
   logic                  search_close_q;
   logic                  close_all_q;
+  logic                  pass_start_q;
 
   logic [LABELS-1:0] live;
   logic [LABELS-1:0] merged_new;
   logic [LABELS-1:0] merged_old;
   logic [LABELS-1:0] continued;
+  logic [LABELS-1:0] recent;
   logic [LABELS-1:0] selected;
 
   logic [LABEL_BITS-1:0] allocate_pointer;
+  logic [LABEL_BITS-1:0] close_pointer;
+  logic                  close_beyond;
   logic [1:0]            result_age;
+  logic                  close_result;
   logic                  any_request;
 
+  logic [LABELS-1:0]     free;
   logic [LABELS-1:0]     search_vector;
+  logic [LABELS-1:0]     search_fallback;
   logic [LABEL_BITS-1:0] search_start;
 
   // Request registers
@@ -72,6 +83,7 @@ module ocu_label_pool
       label_q <= '0;
       search_close_q <= 1'b0;
       close_all_q <= 1'b0;
+      pass_start_q <= 1'b0;
     end else begin
       allocate_q <= allocate;
       close_q <= close;
@@ -82,6 +94,7 @@ module ocu_label_pool
       label_q <= label;
       search_close_q <= search_close;
       close_all_q <= close_all;
+      pass_start_q <= search_close & ~search_close_q;
     end
   end
 
@@ -108,13 +121,14 @@ module ocu_label_pool
     logic [SLICE_LABELS-1:0] slice_merged_new;
     logic [SLICE_LABELS-1:0] slice_merged_old;
     logic [SLICE_LABELS-1:0] slice_continued;
+    logic [SLICE_LABELS-1:0] slice_recent;
 
     assign slice_named = label_q[LABEL_BITS-1 -: SLICE_BITS] == SLICE_BITS'(slice);
     assign slice_selected = selected[LOW +: SLICE_LABELS];
 
     ocu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (frame_end_q | line_end_q | (any_label_request & slice_named)),
+      .enable      (frame_end_q | line_end_q | pass_start_q | (any_label_request & slice_named)),
       .test_enable (test_enable),
       .gated_clk   (slice_clock)
     );
@@ -141,10 +155,22 @@ module ocu_label_pool
       end
     end
 
+    // Labels closed by the last close pass, at a line end or a frame end
+    always_ff @(posedge slice_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        slice_recent <= '0;
+      end else if (pass_start_q) begin
+        slice_recent <= '0;
+      end else begin
+        slice_recent <= slice_recent | (slice_selected & {SLICE_LABELS{close_q}});
+      end
+    end
+
     assign live[LOW +: SLICE_LABELS] = slice_live;
     assign merged_new[LOW +: SLICE_LABELS] = slice_merged_new;
     assign merged_old[LOW +: SLICE_LABELS] = slice_merged_old;
     assign continued[LOW +: SLICE_LABELS] = slice_continued;
+    assign recent[LOW +: SLICE_LABELS] = slice_recent;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,18 +186,41 @@ module ocu_label_pool
   // Root test, with a fold still in the request register
   assign lookup_live = live[lookup_label] & ~(fold_q & (label_q == lookup_label));
 
+  // Close pointer
+  // The next close search starts above the label being closed, from the matcher's request
+  // itself, and a close of the top label ends the pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pointer <= '0;
+      close_beyond <= 1'b0;
+    end else if (!search_close) begin
+      close_pointer <= '0;
+      close_beyond <= 1'b0;
+    end else if (close) begin
+      close_pointer <= label + 1'b1;
+      close_beyond <= label == '1;
+    end
+  end
+
   // Search
+  // A closed record may still wait for its fetch, and an INIT of its label would wait too,
+  // so allocation passes over the labels of the last close pass while any other is free.
+  assign free = ~(live | merged_new | merged_old);
   assign search_vector = search_close_q ? (live & (~continued | {LABELS{close_all_q}}))
-                                        : ~(live | merged_new | merged_old);
-  assign search_start = search_close_q ? '0 : allocate_pointer;
+                                        : (free & ~recent);
+  assign search_fallback = search_close_q ? '0 : free;
+  assign search_start = search_close_q ? close_pointer : allocate_pointer;
 
   ocu_label_search u_search (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .vector (search_vector),
-    .start  (search_start),
-    .found  (candidate_found),
-    .label  (candidate_label)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .vector   (search_vector),
+    .fallback (search_fallback),
+    .start    (search_start),
+    .wrap     (!search_close_q),
+    .beyond   (search_close_q & close_beyond),
+    .found    (candidate_found),
+    .label    (candidate_label)
   );
 
   // Result age
@@ -182,15 +231,19 @@ module ocu_label_pool
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_age <= '0;
+      close_result <= 1'b0;
     end else if (any_request) begin
       result_age <= '0;
+      close_result <= close && !(allocate | fold | mark_continued | line_end | frame_end)
+                   && search_close && (search_close == search_close_q) && (close_all == close_all_q);
     end else if (result_age != SETTLE_CYCLES) begin
       result_age <= result_age + 1'b1;
     end
   end
 
   // A mode change is seen here a cycle before it reaches the age count
-  assign candidate_valid = (result_age == SETTLE_CYCLES) && (search_close == search_close_q) && (close_all == close_all_q);
+  assign candidate_valid = (result_age == SETTLE_CYCLES || (close_result && result_age == CLOSE_SETTLE_CYCLES))
+                        && (search_close == search_close_q) && (close_all == close_all_q);
 
   // Invariants
   always_ff @(posedge clk or negedge rst_n) begin

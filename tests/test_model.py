@@ -168,7 +168,8 @@ def test_dr20_order_follows_rotating_allocation():
 
 
 def test_dr10_closed_label_reused_after_wrap():
-    # 256 dots take every label; label 0 closes and is the next one found after 255
+    # 256 dots take every label; label 0 closes and is the next one found after 255, as the
+    # only free label, although the last close pass closed it
     dots = [(8 * index, 8 * index) for index in range(256)]
     beats = setup(2048)
     beats += rect_line(2048, dots)
@@ -183,6 +184,22 @@ def test_dr10_closed_label_reused_after_wrap():
     assert found[1] == result(1, 4, 4, 2)
     assert found[2] == result(3, 8, 8, 2)
     assert len(found) == 257
+
+
+def test_allocation_passes_over_the_last_close_pass():
+    # Label 1 closes at the end of line 1 and label 0 at the end of line 2. The new run of
+    # line 3 takes label 1, because label 0 may still wait for its fetch.
+    dots = [(8 * index, 8 * index) for index in range(256)]
+    beats = setup(2048)
+    beats += rect_line(2048, dots)
+    beats += rect_line(2048, dots[:1] + dots[2:])
+    beats += rect_line(2048, dots[2:])
+    beats += rect_line(2048, [(4, 4)] + dots[2:])
+    model = m.Ocu()
+    for beat in beats:
+        model.step(*beat)
+    assert model.state[1] == m.LIVE
+    assert model.state[0] == m.FREE
 
 
 def test_merged_label_freed_at_second_line_end():
