@@ -920,6 +920,45 @@ def case_pending():
     return case
 
 
+def case_recent():
+    """Allocation past the labels of the last close pass, for every label. One dot a label in
+    256 slots; the labels of one half close together, and the next new run must pass over all
+    of them to the one free label that closed a pass earlier."""
+    case = Case("shapes_1", 112)
+    width = 2 * m.LABELS
+    case.setup("by_class", width, 0, seed=22)
+    tops = [case.foreground_class() for _ in range(m.LABELS)]
+
+    def dots(slots):
+        case.run_line(width, [(2 * slot, 2 * slot, tops[slot]) for slot in slots])
+
+    everything = set(range(m.LABELS))
+
+    # Labels 0 to 127 close at one line end, label 128 one line earlier, and a new run in slot
+    # 64 takes label 128. The next one, in slot 32, takes label 0, so it leaves first at the
+    # last line end.
+    dots(everything)
+    dots(everything - {128})
+    dots(everything - {128} - set(range(128)))
+    dots(everything - {128} - set(range(128)) | {64})
+    dots(everything - {128} - set(range(128)) | {64, 32})
+    dots([])
+    case.frame_start()
+
+    # With the pointer at 127 after two new runs, labels 128 to 255 close at one line end and
+    # a new run in slot 200 takes label 1, which closed a pass earlier. The next one, in slot
+    # 180, takes label 128.
+    dots(everything)
+    dots(everything - {0, 127})
+    dots(everything - {1})
+    dots(everything - {1} - set(range(128, 256)))
+    dots((everything - {1} - set(range(128, 256))) | {200})
+    dots((everything - {1} - set(range(128, 256))) | {200, 180})
+    dots([])
+    case.end()
+    return case
+
+
 def case_empty_limit():
     case = Case("limit_0", 111)
     width = 257
@@ -946,7 +985,7 @@ def case_empty_limit():
 
 CASES = [case_workload, case_belt, case_peak, case_shapes, case_limit, case_overflow, case_config,
          case_backpressure, case_reset, case_random1, case_random2,
-         case_pending, case_limit_grade, case_empty_limit]
+         case_pending, case_recent, case_limit_grade, case_empty_limit]
 
 # Cases that only --only writes, which the set in tests/cases leaves out
 ON_REQUEST = []
