@@ -1,6 +1,10 @@
 # Functional change 1 (release 1.3): the patched sources, their synthesis, and the metal-only
 # change on the rebuilt 1.2 routed database
+# The Makefile no longer includes this file, because rtl/, model/ and tests/ already hold the
+# patches. It is read after the Makefile, whose variables and rules it uses.
 
+ECO_BUILD ?= build/eco1
+ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = eco/design.json
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
@@ -45,6 +49,9 @@ eco-synth: $(ECO_BUILD)/synth/ocu.v
 
 # The registers that the change alters, found by comparing the base with the patched RTL, and the
 # patch held against their cones. eco-cone-check runs the same check on another patch file.
+BASE_SYNTH_DIR = build/synth
+include tools/eco_diff.mk
+
 ECO_GATES = eco/gates.tcl
 ECO_CONE_LOG = $(ECO_BUILD)/diff/cone.log
 ECO_CONE_INPUTS = $(ECO_BUILD)/diff/changed.tsv $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth/ocu.v
@@ -57,11 +64,31 @@ $(ECO_CONE_LOG): scripts/eco_cone.py $(ECO_GATES) $(ECO_CONE_INPUTS)
 	@mv $@.tmp $@
 	@cat $@
 
-.PHONY: eco-cone-check
+.PHONY: eco-cone-check test-eco-cone
 eco-cone: $(ECO_CONE_LOG)
 
 eco-cone-check: $(ECO_CONE_INPUTS)
 	$(call eco_cone,$(ECO_CONE_GATES))
+
+# The cone check must stop on a patch that leaves out a changed register, on the message given,
+# and the same message must be absent from the check of the real patch.
+ECO_CONE_TESTS = $(ECO_BUILD)/cone-tests
+ECO_CONE_MESSAGE = the patch names
+
+test-eco-cone: $(ECO_CONE_INPUTS)
+	rm -rf $(ECO_CONE_TESTS)
+	mkdir -p $(ECO_CONE_TESTS)
+	sed '/spare_data\[2\]/d' $(ECO_GATES) > $(ECO_CONE_TESTS)/gates_register.tcl
+	@$(call eco_cone,$(ECO_GATES)) > $(ECO_CONE_TESTS)/base.log 2>&1; \
+	if grep -q '$(ECO_CONE_MESSAGE)' $(ECO_CONE_TESTS)/base.log; then \
+	    echo "eco_cone_register: the real patch already fails on '$(ECO_CONE_MESSAGE)'"; exit 1; \
+	elif $(call eco_cone,$(ECO_CONE_TESTS)/gates_register.tcl) > $(ECO_CONE_TESTS)/register.log 2>&1; then \
+	    echo "eco_cone_register: the check passed a bad patch"; exit 1; \
+	elif grep -q '$(ECO_CONE_MESSAGE)' $(ECO_CONE_TESTS)/register.log; then \
+	    echo "eco_cone_register: stopped on '$(ECO_CONE_MESSAGE)'"; \
+	else \
+	    echo "eco_cone_register: stopped, but not on '$(ECO_CONE_MESSAGE)'"; tail -5 $(ECO_CONE_TESTS)/register.log; exit 1; \
+	fi
 
 # Metal-only change on the rebuilt 1.2 routed database
 ECO_FLOW = $(ECO_BUILD)/flow
@@ -77,6 +104,32 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/fina
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FLOW)/final.def
+
+# Views of the changed layout, and its own checks and equivalence
+.PHONY: eco-views eco-views-commit eco-own-checks mask-record
+ECO_VIEWS = $(ECO_BUILD)/views
+
+eco-views: $(ECO_FLOW)/final.odb
+	$(MAKE) views VIEWS_BUILD=$(ECO_VIEWS) VIEWS_SOURCE=$(ECO_FLOW)/final.odb
+
+eco-views-commit: $(ECO_FLOW)/final.odb
+	$(MAKE) views-commit VIEWS_BUILD=$(ECO_VIEWS) VIEWS_SOURCE=$(ECO_FLOW)/final.odb VIEWS_COMMITTED=views/eco1
+
+eco-own-checks: $(ECO_FLOW)/final.odb
+	@status=0; \
+	$(MAKE) own-checks SCRIPTS_BUILD=build/scripts-eco1 VIEWS_BUILD=$(ECO_VIEWS) RESET_RTL="$(ECO_RTL_FILES)" \
+	    SCAN_NETLIST=$(ECO_FLOW)/final.v RESET_NETLIST=$(ECO_FLOW)/final.v LOOP_DB=$(ECO_FLOW)/final.odb \
+	    CLOCK_DB=$(ECO_FLOW)/final.odb LOOP_DESIGN=$(ECO_DESIGN) CLOCK_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) eq DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth EQ_NETLIST=$(ECO_FLOW)/final.v \
+	    EQ_JOBS=paired EQ_DIR=$(ECO_BUILD)/eq || status=1; \
+	$(MAKE) mask-compare MASK_OLD=$(VIEWS_BUILD)/ocu.gds MASK_NEW=$(ECO_VIEWS)/ocu.gds \
+	    MASK_OUT=$(ECO_BUILD)/mask_compare.rst || status=1; \
+	exit $$status
+
+# The comparison of release 1.2 with 1.3, for the run record of the change
+mask-record:
+	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(VIEWS_BUILD)/ocu.gds MASK_NEW=$(ECO_VIEWS)/ocu.gds \
+	    MASK_OUT=runs/eco-1-masks.rst MASK_TSV=$(SCRIPTS_BUILD)/eco-1-masks.tsv
 
 # The case limit_0 of release 1.3 (an exact-limit empty record closed first by a run-free line),
 # written by the 1.2 model and run alone in a limit run on the 1.2 RTL

@@ -8,7 +8,7 @@ CHECK_TIMEOUT ?= 600
 check_sim_run = @test -n '$(call SIM_RUN,top)' || { echo "SIM_RUN is not set: the tools' make include defines it"; exit 1; }
 
 .PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist loop-slack clock-report clock-report-shift empty-layers test-scripts power-table spare-table density-table \
-	mask-compare mask-record
+	mask-compare
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -130,10 +130,9 @@ density-table:
 	mv $(DENSITY_OUT).new $(DENSITY_OUT)
 
 # Per-layer comparison of two filled GDS files, for the masks that a release changes: shapes in
-# each, area of old XOR new and a verdict per layer, and the placements in the top cell. The
-# defaults compare release 1.2's GDS with the metal-only change of 1.3.
+# each, area of old XOR new and a verdict per layer, and the placements in the top cell.
 MASK_OLD ?= $(VIEWS_BUILD)/ocu.gds
-MASK_NEW ?= build/eco1/views/ocu.gds
+MASK_NEW ?=
 MASK_OUT ?= $(SCRIPTS_BUILD)/mask_compare.rst
 MASK_TOP ?= ocu
 MASK_MAP ?= $(FLOW_PLATFORM)/sg13g2.map
@@ -142,14 +141,10 @@ MASK_THREADS ?= $(THREADS)
 MASK_TSV ?= $(basename $(MASK_OUT)).tsv
 
 mask-compare:
+	@test -n "$(MASK_NEW)" || { echo "mask compare: MASK_NEW names no GDS"; exit 1; }
 	@mkdir -p $(dir $(MASK_OUT)) $(dir $(MASK_TSV))
 	$(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(MASK_OLD) --new $(MASK_NEW) --top $(MASK_TOP) \
 	    --map $(MASK_MAP) --lyp $(MASK_LYP) --threads $(MASK_THREADS) --out $(MASK_OUT) --tsv $(MASK_TSV)
-
-# The comparison of release 1.2 with 1.3, for the run record of the change
-mask-record:
-	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(VIEWS_BUILD)/ocu.gds MASK_NEW=$(ECO_BUILD)/views/ocu.gds \
-	    MASK_OUT=runs/eco-1-masks.rst MASK_TSV=$(SCRIPTS_BUILD)/eco-1-masks.tsv
 
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
@@ -200,7 +195,6 @@ test-scripts:
 	done
 	$(KLAYOUT_PYTHON) tests/scripts/topmetal2_shape.py --gds $(EMPTY_GDS) --out $(SCRIPT_TESTS)/topmetal2.gds
 	$(KLAYOUT_PYTHON) tests/scripts/metal2_shape.py --gds $(MASK_OLD) --top $(MASK_TOP) --out $(SCRIPT_TESTS)/metal2.gds
-	sed '/spare_data\[2\]/d' $(ECO_GATES) > $(SCRIPT_TESTS)/gates_register.tcl
 	for damage in far bypass; do \
 	    BASE_DB=$(CLOCK_DB) OUT_DB=$(SCRIPT_TESTS)/gate_$$damage.odb GATE_DAMAGE=$$damage $(PNR) tests/scripts/clock_gate.tcl \
 	        > $(SCRIPT_TESTS)/gate_$${damage}_db.log 2>&1 || { tail -5 $(SCRIPT_TESTS)/gate_$${damage}_db.log; exit 1; }; \
@@ -217,7 +211,6 @@ test-scripts:
 	$(call base_run,shift,clock-report-shift SCRIPTS_BUILD=$(SCRIPT_TESTS)/shift_base) \
 	$(call base_run,empty,empty-layers) \
 	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
-	$(call base_run,eco_cone,eco-cone-check) \
 	true
 
 	@passed=0; failed=0; \
@@ -248,7 +241,6 @@ test-scripts:
 	$(call expect_failure,clock_gate_far,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_far.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_far/clock.log,over the bound of,clock) \
 	$(call expect_failure,clock_gate_bypass,clock-report CLOCK_DB=$(SCRIPT_TESTS)/gate_bypass.odb CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bypass/clock.log,no clock gate found,clock) \
 	$(call expect_failure,topmetal2_shape,empty-layers EMPTY_GDS=$(SCRIPT_TESTS)/topmetal2.gds,TopMetal2 (134/0) holds 1 shapes,empty) \
-	$(call expect_failure,eco_cone_register,eco-cone-check ECO_CONE_GATES=$(SCRIPT_TESTS)/gates_register.tcl,the patch names,eco_cone) \
 	$(call expect_failure,mask_top,mask-compare MASK_NEW=$(MASK_OLD) MASK_TOP=ocu_missing MASK_OUT=$(SCRIPT_TESTS)/mask_top/mask_compare.rst,has no cell ocu_missing,mask) \
 	$(call expect_only,mask_metal2,mask-compare MASK_NEW=$(SCRIPT_TESTS)/metal2.gds MASK_OUT=$(SCRIPT_TESTS)/mask_metal2/mask_compare.rst,^mask compare: Metal2.drawing (10/0): .* differs$$,differs$$,mask) \
 	$(call expect_failure,clock_gate_bound,clock-report CLOCK_GATE_DISTANCE_UM=none CLOCK_LOG=$(SCRIPT_TESTS)/clock_gate_bound/clock.log,not a distance,clock) \

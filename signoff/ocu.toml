@@ -1,4 +1,4 @@
-# Sign-off configuration of the OCU, the block's only level
+# Sign-off configuration of the OCU's 120 MHz part, laid out from rtl/ as the block's only level
 include = ["signoff/ocu.limits.toml", "signoff/ocu_common.toml"]
 design = "design.json"
 

@@ -1,5 +1,5 @@
-# Sign-off configuration of the 133 MHz speed grade (release 1.4): the function of release 1.3,
-# laid out again at 7.5 ns on the outline, pins, macro places and grid of release 1.2
+# Sign-off configuration of the 133 MHz speed grade, the 120 MHz part's RTL laid out at 7.5 ns
+# on the part's outline, pins, macro places and grid
 include = ["signoff/ocu.limits.toml", "signoff/ocu_common.toml"]
 design = "g133/design.json"
 
@@ -16,7 +16,7 @@ sdc = ["constraints/ocu_func_133.sdc"]
 name = "shift"
 sdc = ["constraints/ocu_shift.sdc"]
 
-# The grade's synthesis of the patched RTL, its layout and its hand-off GDS
+# The grade's synthesis, its layout and its hand-off GDS
 [files]
 synth = "build/g133/synth/ocu.v"
 def = "$flow/final.def"
