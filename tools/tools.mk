@@ -96,6 +96,16 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 		-j $(THREADS) $(SIM_SOURCES) > $(SIM_DIR)/bench/build.log 2>&1 || { tail -20 $(SIM_DIR)/bench/build.log; exit 1; }
 	@$(BENCH_RUNS) | { $(call CHECK_RUNS,$(SIM_DIR)/bench/obj/V$(BENCH_TOP),bench); }
 
+# The bench built as a program of its own, which runs the throughput sweep's cases
+BENCH_PROGRAM = $(SIM_DIR)/program/obj/V$(BENCH_TOP)
+
+$(BENCH_PROGRAM): $(RTL_FILES) $(BENCH_FILES)
+	@test -n "$(BENCH_TOP)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
+	rm -rf $(SIM_DIR)/program
+	mkdir -p $(SIM_DIR)/program
+	$(SIM) verilate --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/program/obj \
+		-j $(THREADS) $(SIM_SOURCES) > $(SIM_DIR)/program/build.log 2>&1 || { tail -20 $(SIM_DIR)/program/build.log; exit 1; }
+
 # Load counts of every clock gate and of the ungated register groups, from the workload run
 LOADS_DIR = $(SIM_DIR)/loads
 LOADS_LOG = $(LOADS_DIR)/workload.log
