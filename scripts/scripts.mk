@@ -146,6 +146,20 @@ mask-compare:
 	$(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(MASK_OLD) --new $(MASK_NEW) --top $(MASK_TOP) \
 	    --map $(MASK_MAP) --lyp $(MASK_LYP) --threads $(MASK_THREADS) --out $(MASK_OUT) --tsv $(MASK_TSV)
 
+# Sustained throughput of the belt case at other seeds and closes a line, on the RTL, for the
+# specification's margin. It fails when a run gives no figure or results that differ from the model.
+BELT_PROGRAM ?= $(BENCH_PROGRAM)
+BELT_OUT ?= $(SIM_DIR)/belt_sweep
+BELT_SEEDS ?= 1-12
+BELT_CLOSES ?= 16 26 30 34 35 36 37 38
+BELT_JOBS ?= 4
+
+.PHONY: belt-sweep
+belt-sweep: $(BELT_PROGRAM) model/gen_cases.py model/ocu_model.py
+	rm -rf $(BELT_OUT)
+	$(PYTHON) scripts/belt_sweep.py --program $(BELT_PROGRAM) --out $(BELT_OUT) --seeds $(BELT_SEEDS) \
+	    --closes "$(BELT_CLOSES)" --period $(PERIOD_NS) --jobs $(BELT_JOBS)
+
 # Each check must stop on a damaged copy of its input, on the message given. The same message
 # must be absent from the check of the undamaged input, or the case would prove nothing.
 SCRIPT_TESTS = $(SCRIPTS_BUILD)/tests
@@ -211,6 +225,7 @@ test-scripts:
 	$(call base_run,shift,clock-report-shift SCRIPTS_BUILD=$(SCRIPT_TESTS)/shift_base) \
 	$(call base_run,empty,empty-layers) \
 	$(call base_run,mask,mask-compare MASK_NEW=$(MASK_OLD) MASK_OUT=$(SCRIPT_TESTS)/mask_base/mask_compare.rst) \
+	$(call base_run,belt,belt-sweep BELT_SEEDS=1-1 BELT_CLOSES= BELT_OUT=$(SCRIPT_TESTS)/belt_base) \
 	true
 
 	@passed=0; failed=0; \
@@ -247,6 +262,7 @@ test-scripts:
 	$(call expect_failure,clock_sram_window,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/narrow_sram_window.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_window/clock.log,outside the window,clock) \
 	$(call expect_failure,clock_sram_class,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/missing_sram_class.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_sram_class/clock.log,gives no window for,clock) \
 	$(call expect_failure,clock_register_spread,clock-report TIMING_FLOW_OVERRIDES=tests/scripts/tight_register_spread.tcl CLOCK_LOG=$(SCRIPT_TESTS)/clock_register_spread/clock.log,clock spread of,clock) \
+	$(call expect_failure,belt_no_figure,belt-sweep BELT_PROGRAM=/bin/true BELT_SEEDS=1-1 BELT_CLOSES= BELT_OUT=$(SCRIPT_TESTS)/belt_no_figure,gave no valid figure,belt) \
 	$(call expect_failure,clock_shift_limits,clock-report-shift TIMING_LIMITS=$(SCRIPT_TESTS)/missing.toml SCRIPTS_BUILD=$(SCRIPT_TESTS)/clock_shift_limits,no clock period from,shift) \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
