@@ -68,6 +68,8 @@ bits           field
 127:64         coefficient word (opcode 3)
 =============  ==========================================================
 
+Bits that no field of the beat's opcode names are ignored.
+
 Result beats
 ------------
 
@@ -136,7 +138,7 @@ any other pixel                     pixel        2 if it ends its    yes
 
 A pixel ends its line when it has ``tlast`` or lies at x = width - 1. A
 configuration beat of a packet whose summary has not yet entered the
-result queue takes no step. Any other step is taken only when C plus its
+result queue takes no step. Any other step is taken exactly when C plus its
 tokens is at most 4, the run queue depth, so applied and discarded beats
 never wait. C counts the tokens in the run queue and the tokens of
 the steps taken in earlier cycles that have not reached it yet. Those are
@@ -147,6 +149,28 @@ line-end token if it ends its line. A line-end step pushes the open run,
 if any, and a line-end token, and a frame-end step pushes a frame-end
 token. A step's tokens count in C from the cycle after the step until the
 matcher takes them.
+
+Cycle k is the cycle that rising edge k ends, and the matcher takes a
+token in cycle k when edge k removes it from the run queue. A token
+pushed by the step of cycle j is taken no earlier than cycle j + N:
+
+=================================================  ==
+token                                              N
+=================================================  ==
+run, dropped because the current run list is full  3
+run, dropped because no label is free              4
+any other run                                      6
+line end                                           9
+frame end                                          11
+=================================================  ==
+
+These are reached with the matcher idle and the queue empty. A token
+behind another is taken later, and so is a run for each run of the line
+before that lies left of it or touches it, for a link walk, for a new
+label (the label search takes 4 cycles after any change of the label
+states, 3 after a close) and while the record port is busy. A line-end or
+frame-end token is taken about 3 cycles later for each label that it
+closes.
 
 W is the most tokens that the waiting beats, followed by one plain pixel
 when ``s_axis_tready`` is high in the cycle, can push, over every choice
