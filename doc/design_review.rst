@@ -364,7 +364,9 @@ checks and the build. The status is that of the runs named in
        the layout and the checks read over the settings. The flow's scripts
        and defaults are those of 1.2.
      - the DEF comparison of the release build for 1.2 and 1.3
-     - passes; da05e273 and 60c8f43d
+     - passed at release 1.4 (da05e273 and 60c8f43d). From release 1.5
+       both parts are laid out from the RTL and no metal-only change is
+       built
    * - SG-4
      - The bench cases are locked, so a new case in an existing run of the
        1.2 RTL would change a locked file, and a case kept as a listed miss
@@ -374,8 +376,7 @@ checks and the build. The status is that of the runs named in
        empty record, and the model follows it. The case ``limit_0`` joins
        the patched cases, and ``make bench-empty-limit`` runs it on the
        1.2 RTL.
-     - the patched bench in ``ocu_eco1`` and ``ocu_133``; ``make
-       bench-empty-limit``
+     - the ``limit`` run, which takes ``limit_0`` from release 1.5 on
      - passes
    * - SG-5
      - If the grade could not close, a pending row for ``ocu_133`` would

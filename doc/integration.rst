@@ -3,65 +3,44 @@ OCU integration notes
 =====================
 
 The OCU is one flat hard macro of the IHP SG13G2 kit, ``ocu``, with a
-single clock (``clk``, 120 MHz, or 133 MHz for the speed grade), eight
-SRAM macros inside and its signal pins on Metal3 and Metal4. This page gives what the chip needs to place
-it, feed it, route to it and time it. The port functions are in "OCU
-interface" and the design in the specification. Release 1.3, which the
-chip takes, is release 1.2 with one metal-only change (see "Release
-1.3" below). Outline, pins, supplies, keep-outs and the abstract are
-those of 1.2. Unless a line names another run, the figures here come
-from the 1.2 layout (``runs/release-1.2.rst``) and, where 1.3 moved them,
-from the 1.3 sign-off (``runs/eco-1.rst``).
+single clock (``clk``), eight SRAM macros inside and its signal pins on
+Metal3 and Metal4. This page gives what the chip needs to place it, feed
+it, route to it and time it. The port functions are in "OCU interface"
+and the design in the specification. The chip takes release 1.5 in one of
+two parts, the 120 MHz part or the 133 MHz grade (see "The two parts"
+below). Outline, pins, supplies and keep-outs are those of release 1.2 in
+both. Unless a line names another run, the figures here come from the 1.5
+layouts and sign-offs (``runs/release-1.5.rst``), and a figure that names
+no part is the 120 MHz part's.
 
-Release 1.3
-===========
+The two parts
+=============
 
-A result with the limit flag carries grade 7 in bits 2:0 (specification,
-section "Results"). The change was made in the metal layers alone, on
-spare cells that the 1.2 layout already holds, so every cell, the clock
-tree and the scan chains stay where they were. Seven spare gates (four
-NOR2 and three inverters) of the clusters ``back`` 17 and 26 now drive
-bits 2:0 of the result queue's input, and 16 nets were routed again on
-Metal2 and Metal3, with one neighbouring net moved by the router.
-
-The masks that differ from 1.2 are Via1, Metal2, Via2 and Metal3, with
-the fill on Metal2 and Metal3. Every other layer, the front end and
-Metal1 included, is the same shape for shape. ``make mask-compare``
-writes the comparison of the two GDS files layer by layer, and
-``runs/eco-1.rst`` holds it.
-
-The abstract (``views/eco1/ocu.lef``) equals 1.2's byte for byte. The
-timing models in ``views/eco1/`` differ from 1.2's by 6.4 ps at most
-(the ``m_axis_tready`` arcs at the slow corner), and the chip times 1.3
-with them. Of the 56 spare clusters, ``back`` 17 (two NOR2 and an inverter)
-and ``back`` 26 (two NOR2 and two inverters) are partly used and 54 are
-untouched. ``doc/spare_cells.rst`` lists what is left in each.
-
-The 133 MHz grade
-=================
-
-Release 1.4 adds a second part of the block for a faster sorter line, in
-the same SoC slot. The grade has the function of release 1.3 and comes
-from the same RTL, synthesized and laid out again at 7.5 ns (133.3 MHz)
-on the outline, pins, macro places and grid of 1.2. The 120 MHz part
-stays release 1.3. The chip takes one part or the other and times it with
-that part's own views.
+Both parts are laid out from the same RTL, in which the label pool passes
+over the labels of the last close pass at allocation (specification,
+section "Label states"). The 120 MHz part is laid out at 8.333 ns and the
+grade at 7.5 ns (133.3 MHz), both on the outline, pins, macro places and
+grid of release 1.2. They have the same function and ports and fit the
+same SoC slot. The chip takes one part or the other and times it with
+that part's own views. The metal-only change of release 1.3 is no longer
+built, since its change to the results is in the RTL of both parts.
 
 =====================  ==============================  ==============================
-view                   120 MHz part (release 1.3)      133 MHz grade (release 1.4)
+view                   120 MHz part                    133 MHz grade
 =====================  ==============================  ==============================
-abstract               ``views/eco1/ocu.lef``          ``views/g133/ocu.lef``
-timing models          ``views/eco1/ocu_*.lib``        ``views/g133/ocu_*.lib``
-GDS, netlists, SPEF,   ``make eco-views``, in          ``make g133-views``, in
-constraints            ``build/eco1/views``            ``build/g133/views``
+abstract               ``views/ocu.lef``               ``views/g133/ocu.lef``
+timing models          ``views/ocu_*.lib``             ``views/g133/ocu_*.lib``
+GDS, netlists, SPEF,   ``make views``, in              ``make g133-views``, in
+constraints            ``build/views``                 ``build/g133/views``
 =====================  ==============================  ==============================
 
-The two abstracts have the same outline, pins, layers and obstructions.
-They differ only in the pins' antenna areas, since the wires from each pin
-to its port buffer were routed again, so the chip's antenna check must
-read the abstract of the part that it places. Every file of a view set
-has the same name in both parts, and the timing models have the same
-library names, so a chip must never load both sets.
+The two abstracts have the same outline, pins, layers and obstructions as
+each other and as release 1.2. They differ only in the pins' antenna
+areas, because the wires from each pin to its port buffer were routed in
+each layout, so the chip's antenna check must read the abstract of the
+part that it places. Every file of a view set has the same name in both
+parts, and the timing models have the same library names, so a chip must
+never load both sets.
 
 At the ports the parts differ in these figures. The port budgets in ns
 are the same for both, and the scan ports keep a quarter of the
@@ -72,26 +51,28 @@ figure                          120 MHz part         133 MHz grade
 ==============================  ===================  ===================
 ``clk`` period, functional      8.333 ns             7.5 ns
 scan port budgets, functional   2.08 ns              1.875 ns
-mean clock insertion, slow      1.616 ns             1.960 ns
-mean clock insertion, typical   1.051 ns             1.285 ns
-mean clock insertion, fast      0.719 ns             0.890 ns
-register spread, slow           0.198 ns             0.176 ns
-power at the workload           37.4 mW              40.5 mW
-sustained pixel rate            114.9 Mpixel/s       127.7 Mpixel/s
+mean clock insertion, slow      1.977 ns             1.757 ns
+mean clock insertion, typical   1.280 ns             1.152 ns
+mean clock insertion, fast      0.872 ns             0.797 ns
+register spread, slow           0.199 ns             0.194 ns
+power at the workload           41.5 mW              46.0 mW
+sustained pixel rate, belt      118.6 Mpixel/s       131.8 Mpixel/s
 ==============================  ===================  ===================
 
-The grade's clock tree is deeper by about 0.34 ns at the slow corner (two
-more levels in its trunk, which the tree builder chose at 7.5 ns; the
-grade's run record, "Clock tree depth"), so the chip's tree must deliver
-``clk`` to the grade's pin that much earlier again, against its own
-registers, than to the 120 MHz part's. Its timing models carry that
-latency in their arcs. Both parts take 0.9575 pixels a cycle on the
-testbench's sustained workload, on the RTL and on their final netlists, so
-the pixel rates follow from the clock. The grade's figures come from its
-sign-off and checks (``runs/speed-grade-133.rst``), the 120 MHz part's
-from the sign-off of release 1.3 (``runs/eco-1.rst``), and the release
-build of commit a3f0697 gave the same figures for both
-(``runs/releases.rst``).
+Each part's clock tree has its own depth, and in 1.5 the 120 MHz part's
+is the deeper one, by 0.22 ns at the slow corner. The chip's tree must
+therefore allow for the insertion of the part that it places (see
+"Clock"), which that part's timing models carry in their arcs.
+
+The sustained rate is taken with a beat offered in every cycle. Both parts
+take 0.9885 pixel per cycle on the testbench's belt case (the sustained
+workload with its items at random places) and 0.9943 on its evenly spaced
+lanes, on the RTL and on the synthesized and final netlists, so the pixel
+rate is 0.9885 times the clock. On the testbench's peak case (16
+full-width lines of 4 to 8 runs) both take 1 pixel per cycle.
+
+The sign-off of the 120 MHz part passes. That of the grade misses its
+power goal (see "IR drop and power").
 
 Outline
 =======
@@ -168,14 +149,17 @@ Fill and density
 The block meets the kit's density rules on its own for every layer that
 it draws. Those rules judge a GDS as a whole die, so they run apart from
 the block's sign-off, in ``signoff/ocu_density.toml`` with ``--only
-drc``, on the filled GDS of 1.2 and of 1.3. Every density rule passes
-there except TM2.c, which asks for 25% TopMetal2 and fails, since the
-block draws none. The rows hold ``sg13g2_decap_4`` in every gap of four sites or
-more and plain fillers in the narrower ones. Activ filler squares fill
-the area that no instance covers, and metal fill the free tracks. The
-figures below are from ``make density-table`` on the hand-off GDS of
-release 1.2 (``runs/density-tables.rst``), over the die and over the
-kit's 800 um windows.
+drc``. On the filled GDS of releases 1.2, 1.3 and 1.4 every density rule
+passed there except TM2.c, which asks for 25% TopMetal2 and fails, since
+the block draws none. On the filled GDS of both parts of 1.5 the run is
+open on TM2.c alone as well.
+
+The rows hold ``sg13g2_decap_4`` in every gap of four sites or more and
+plain fillers in the narrower ones. Activ filler squares fill the area
+that no instance covers, and metal fill the free tracks. The figures
+below are from ``make density-table`` on the hand-off GDS of release 1.2
+(``runs/density-tables.rst``), over the die and over the kit's 800 um
+windows. No table was made from the GDS files of 1.5.
 
 ==========  ===========================================  ======  ===============
 layer       what the GDS holds besides the cells' and    die     800 um windows
@@ -206,25 +190,28 @@ Clock
 =====
 
 ``clk`` enters on the north edge and drives one buffered tree, which
-runs through 476 clock gates, the RTL's 98 and their copies, each placed
-at the centre of the registers that it clocks. The insertion delay below
-is from the ``clk`` pin to the clock pins of the registers and SRAMs, on
-extracted parasitics, with the OCV derates taken back out, as the clock
-report gives it. Each SRAM is clocked through a buffer of its own, 0.26 to
-0.38 ns ahead of its registers at the slow corner, on purpose.
+runs through the RTL's 98 clock gates and their copies, each placed at the
+centre of the registers that it clocks. The 120 MHz part has 420 gates in
+all and the grade 446. The insertion delay below is from the ``clk`` pin
+to the clock pins of the registers and SRAMs, on extracted parasitics,
+with the OCV derates taken back out, as the clock report gives it. Each
+SRAM is clocked through a buffer of its own, ahead of the mean of the
+registers on purpose. At the slow corner the SRAMs lead by 0.105 to
+0.390 ns in the 120 MHz part and by 0.150 to 0.373 ns in the grade.
 
-======================  ===============  =================
-corner                  mean insertion   register spread
-======================  ===============  =================
-slow, 1.08 V, 125 C     1.616 ns         0.198 ns
-typical, 1.20 V, 25 C   1.051 ns         0.117 ns
-fast, 1.32 V, -40 C     0.719 ns         0.075 ns
-======================  ===============  =================
+======================  ================  ================  ================  ================
+corner                  120 MHz part,     120 MHz part,     grade, mean       grade, register
+                        mean insertion    register spread   insertion         spread
+======================  ================  ================  ================  ================
+slow, 1.08 V, 125 C     1.977 ns          0.199 ns          1.757 ns          0.194 ns
+typical, 1.20 V, 25 C   1.280 ns          0.117 ns          1.152 ns          0.126 ns
+fast, 1.32 V, -40 C     0.872 ns          0.069 ns          0.797 ns          0.081 ns
+======================  ================  ================  ================  ================
 
-The chip's tree must deliver ``clk`` to the block's pin this much earlier
-than to the chip's own registers that talk to the block, so that both
-sides share the same edge. The Liberty models carry the same latency in
-their arcs.
+The chip's tree must deliver ``clk`` to the block's pin earlier, by the
+mean insertion of the part that it places, than to the chip's own
+registers that talk to the block, so that both sides share the same edge.
+Each part's Liberty models carry its latency in their arcs.
 
 Port budgets
 ============
@@ -247,10 +234,13 @@ ports                                       input       output
 ``raw_in``                                  4.6 ns
 ``raw_out``                                             3.8 ns
 ``scan_in``, ``scan_en``, ``scan_mode``     2.08 ns
+                                            (1.875 ns)
 ``scan_out``                                            2.08 ns
+                                                        (1.875 ns)
 ==========================================  ==========  ==========
 
-The scan budgets are a quarter of the functional period, and 10 ns in
+The scan budgets are a quarter of the functional period, 2.08 ns in the
+120 MHz part and 1.875 ns in the grade (in parentheses), and 10 ns in
 shift at 25 MHz.
 
 The block was timed with each input driven by an ``sg13g2_buf_4`` and each
@@ -272,51 +262,74 @@ Scan
 ====
 
 Every functional flop is in one of eight chains, ``scan_in[i]`` to
-``scan_out[i]``, of 1,158 flops (chains 0 to 3) and 1,157 flops (chains
-4 to 7), 9,260 in all. The SRAMs and the 56 spare flops are not in the
-chains. Every clock gate is open while ``scan_en`` is high. Test is launch-off-capture:
-``scan_en`` high shifts the chains at 25 MHz, and the capture cycles run
-at speed with ``scan_en`` low. ``scan_mode`` high hands ``rst_n`` straight
-to every flop, bypassing the synchronizer, so that the tester controls the
-reset. In operation ``scan_en`` and ``scan_mode`` must be held low. Each
-chain ends on a flop with a reset, so every ``scan_out`` is known after
-reset.
+``scan_out[i]``, of 1,202 flops (chains 0 to 5) and 1,201 flops (chains 6
+and 7), 9,614 in all. The chains have these lengths in both parts. The
+SRAMs and the spare flops (59 in the 120 MHz part, 60 in the grade) are
+not in the chains. Every clock gate is open while ``scan_en`` is high.
+Test is launch-off-capture: ``scan_en`` high shifts the chains at 25 MHz,
+and the capture cycles run at speed with ``scan_en`` low. ``scan_mode``
+high hands ``rst_n`` straight to every flop, bypassing the synchronizer,
+so that the tester controls the reset. In operation ``scan_en`` and
+``scan_mode`` must be held low. Each chain ends on a flop with a reset, so
+every ``scan_out`` is known after reset. A shift simulation of each part's
+final netlist takes a pattern through every chain with the delay of its
+length.
 
 IR drop and power
 =================
 
 The specification allows 3% static drop on each rail from the chip's pads
-to the cells. At the workload the block's own grid drops 0.072% (0.87 mV)
-from ideal supplies at its TopMetal1 pins, so 2.93% is left to the chip's
-grid, bumps and package. The figure covers the block's grid only and
-assumes that every TopMetal1 strap is fed.
+to the cells. At the workload the block's own grid drops at most 0.084%
+(1.01 mV, on ``VDD``) in the 120 MHz part and 0.086% (1.03 mV, on ``VDD``)
+in the grade, from ideal supplies at its TopMetal1 pins, so 2.91% is left
+to the chip's grid, bumps and package. The figure covers the block's grid
+only and assumes that every TopMetal1 strap is fed.
 
-The block takes 37.4 mW at the typical corner (1.20 V, 25 C) on the
-sustained workload of the testbench at 120 MHz, 11.4 mW of it in the
-clock tree and its gates, 18.3 mW in the flops and 2.2 mW in the
-SRAMs. It holds 3,113 pF of decoupling cells (173,897 ``sg13g2_decap_4``
-in every row gap wide enough), which also bring Activ to the kit's
-density. Their leakage is 0.07 mW by the kit's Liberty, which the figure
-holds, and about 0.21 mW by ngspice at 1.2 V and 25 C. No dynamic drop
+The power in the table of "The two parts" is taken at the typical corner
+(1.20 V, 25 C) on the testbench's lane workload with a beat offered in
+every cycle, at each part's own clock. The sign-off puts these shares of
+it in the clock tree, the flops and the SRAMs. The grade takes about the
+same energy a cycle as the 120 MHz part (345 pJ) in a shorter period, so
+its 46.0 mW (45.97 mW) is over the sign-off's power goal of 45.0 mW. The
+grade is therefore not signed off, although every other check of its
+sign-off passes.
+
+=========================================  ===============  ===============
+figure                                     120 MHz part     133 MHz grade
+=========================================  ===============  ===============
+clock tree and its gates                   12.4 mW          13.7 mW
+flops                                      19.7 mW          21.9 mW
+SRAMs                                      3.1 mW           3.4 mW
+static drop, ``VDD`` / ``VSS``             0.084% / 0.057%  0.086% / 0.064%
+decoupling cells (``sg13g2_decap_4``)      166,448          167,595
+decoupling capacitance                     2,979 pF         3,000 pF
+=========================================  ===============  ===============
+
+The decoupling cells fill every row gap wide enough and also bring Activ
+to the kit's density. Their leakage is 0.07 mW by the kit's Liberty, which
+the power holds. Measured with ngspice for release 1.2, a cell leaks
+1.0 nA at 1.2 V and 25 C, about 0.20 mW for either part. No dynamic drop
 was analysed, so the chip's own decoupling should still cover the charge
 drawn at each clock edge.
 
 Spare cells
 ===========
 
-56 clusters of spare cells (NAND2, NOR2, inverters, a buffer, a 2-input
-mux and a scan flop with reset, with their own tie cells) are spread over
-the block for metal-only changes. The specification lists them with
-their positions.
+Clusters of spare cells (two each of NAND2, NOR2 and inverters, a
+buffer, a 2-input mux and a scan flop with reset, with their own tie
+cells) are spread over the block for metal-only changes, 59 clusters in
+the 120 MHz part and 60 in the grade. The specification lists the 120 MHz
+part's with their positions, and the grade's are in its DEF.
 
 Views
 =====
 
-``make eco-views`` writes every view of release 1.3 into
-``build/eco1/views`` from the changed routed database, and ``make views``
-those of 1.2 into ``build/views``. The abstract and the timing models of
-1.3 are also committed under ``views/eco1/`` and those of 1.2 under
-``views/``, and sign-off holds each set equal to a new build.
+``make views`` writes every view of the 120 MHz part into
+``build/views`` from its routed database, and ``make g133-views`` those of
+the grade into ``build/g133/views``. The abstract and the timing models
+are also committed, the 120 MHz part's under ``views/`` and the grade's
+under ``views/g133/``, and sign-off holds each set equal to a new build.
+Both sets hold the files below, under the same names.
 
 =====================================  ===========================================
 view                                   contents
@@ -356,13 +369,14 @@ the test inputs and the scan budgets as below.
 =========================  ==========================  ==========================
                            functional models           shift models
 =========================  ==========================  ==========================
-``clk``                    120 MHz (8.333 ns)          25 MHz (40 ns)
+``clk``                    120 MHz (8.333 ns), grade   25 MHz (40 ns)
+                           133.3 MHz (7.5 ns)
 ``scan_en``                held low, no arcs           timed, with setup and
                                                        hold arcs
 ``scan_mode``              held low, no arcs           held high, no arcs
 ``rst_n``                  recovery at the             recovery at every flop
                            synchronizer
-scan port budgets          2.08 ns                     10 ns
+scan port budgets          2.08 ns, grade 1.875 ns     10 ns
 =========================  ==========================  ==========================
 
 In shift ``scan_mode`` hands ``rst_n`` straight to every flop, so its arc

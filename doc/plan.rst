@@ -661,10 +661,9 @@ Speed grade at 133 MHz
 ======================
 
 A faster sorter line takes a second part of the block in the same SoC
-slot. The 133 MHz grade is the block of release 1.3 (a result with the
-limit flag carries grade 7) laid out again at 7.5 ns from the same RTL,
-on the outline, pins, macro places and grid of release 1.2. It is not a
-new level, and the 120 MHz part stays as released. Only the period
+slot. The 133 MHz grade is the same RTL as the 120 MHz part, laid out at
+7.5 ns on the outline, pins, macro places and grid of release 1.2, and
+both parts are released together. It is not a new level. Only the period
 differs between the two parts' constraints (``constraints/ocu_func.sdc``
 and ``constraints/ocu_func_133.sdc``, which share
 ``constraints/ocu_func_body.sdc``), and the port budgets stay the same in
@@ -765,6 +764,9 @@ macros left out. The release 1.1 build, whose clock gates take the place
 of the enable multiplexers, synthesized 44,616 cells and placed 56,348,
 the 672 spare cells included and the decap left out. The release 1.2
 layout placed 56,360 from the same netlist, with 378 clock gate copies.
+Release 1.5, whose label pool keeps the labels of the last close pass and
+searches a second vector, synthesized 46,726 cells for the 120 MHz part
+and 46,672 for the grade and placed 59,531 and 59,077.
 The plan's estimate of about
 31,000 cells counted the logic around the flops too low (the label
 pool's 256 labels of state and search, the four 400-bit run queue

@@ -47,6 +47,10 @@ grade at -0.32/-0.24   7.5     grade     9           0.30    0      0.07    0/0/
 grade at -0.28/-0.20   7.5     grade     9           0.19    0      0.09    0/0/0/0    0    1,822,170    speed-grade-133.rst
 full sign-off 1.4      7.5     grade     sign-off    0.20    0      0.09    0/0/0/0    0    1,822,170    speed-grade-133.rst
 release 1.4            7.5     grade     sign-off    0.20    0      0.09    0/0/0/0    0    1,822,170    releases.rst
+part 1.5               8.333   mended    9           0.75    0      0.08    0/0/0/0    0    1,875,169    release-1.5.rst
+full sign-off 1.5      8.333   mended    sign-off    0.74    0      0.08    0/0/0/0    0    1,875,169    release-1.5.rst
+grade 1.5              7.5     mended    9           0.19    0      0.08    0/0/1/0    0    1,867,782    release-1.5.rst
+grade sign-off 1.5     7.5     mended    sign-off    0.21    0      0.08    0/0/1/0    0    1,867,782    release-1.5.rst
 =====================  ======  ========  ==========  ======  =====  ======  =========  ===  ===========  =========================
 
 The run that stopped did so on an overflow of 2 tracks with no overflow
@@ -93,3 +97,11 @@ two record macros as recorded). The grade's overflow was 0 at every stage.
 Run times of the last run at 4 threads, on a machine shared with other
 jobs: clock tree 66 s, global route 36 s, detailed route 25 s, GDS 8 s.
 Two runs of stages 6 to 8 from the same placement gave the same figures.
+
+The ``mended`` netlist is the RTL of release 1.5, in which allocation
+passes over the labels of the last close pass (``release-1.5.rst``). Both
+parts were synthesized and laid out from it by the unchanged flows, the
+part at 8.333 ns (DEF MD5 f0beba56) and the grade at 7.5 ns with its
+override file (DEF 4bd1878b). The sign-off rows are their full sign-offs
+with the kit's extra rules and ``--record``. The grade's detailed route
+left one track of overflow, which stage 9 cleared.

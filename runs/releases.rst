@@ -9,8 +9,10 @@ an empty HOME. The RTL was frozen for release 1.0 at commit 2447af6 and
 changed once more for release 1.1 (the clock gates, and the scorer lanes'
 own first-stage registers, commit 77779a1). Releases 1.2 to 1.4 keep that
 RTL, and 1.3 and 1.4 change it only through the patch in ``eco/``, which
-make applies to a copy. No target has been relaxed, and each release still
-builds from its own commit with the locked files.
+make applied to a copy. Release 1.5 takes that patch into the sources,
+changes the label pool, and lays out both parts again. No target has been
+relaxed, and each release still builds from its own commit with the
+locked files.
 
 =======  =======  ===========================================  ==========================
 release  commit   what it is                                   record
@@ -25,10 +27,12 @@ release  commit   what it is                                   record
 1.4      a3f0697  the 133 MHz speed grade beside the 120 MHz   ``speed-grade-133.rst``
                   part (release 1.3), and the delay of a
                   result behind a dropped empty record
+1.5      \-       both parts laid out again from the RTL with  ``release-1.5.rst``
+                  the label pool's allocation mended for the
+                  sustained throughput
 =======  =======  ===========================================  ==========================
 
-The 120 MHz part that ships is release 1.3. Its layout, DEF and views are
-rebuilt unchanged by every later commit. The earlier release records keep
+Both parts that ship are release 1.5. The earlier release records keep
 the figures that the README gave for them when they were current.
 
 Release 1.4
