@@ -172,4 +172,6 @@ Not run or still open
 * ``LANES`` = 2 and 3 were swept at one seed only, on the RTL.
 * Label 255's bit of the last close pass held at one is not caught by
   ``shapes_1``, as that label is only taken last (model run, above).
-* The release build of this commit is recorded in ``runs/releases.rst``.
+* The release build of commit 54a9926 (``releases.rst``) gave the same
+  DEF files and verdicts: SIGNOFF PASS for the part and SIGNOFF OPEN for
+  the grade, on its power goal alone.

@@ -27,13 +27,36 @@ release  commit   what it is                                   record
 1.4      a3f0697  the 133 MHz speed grade beside the 120 MHz   ``speed-grade-133.rst``
                   part (release 1.3), and the delay of a
                   result behind a dropped empty record
-1.5      \-       both parts laid out again from the RTL with  ``release-1.5.rst``
+1.5      54a9926  both parts laid out again from the RTL with  ``release-1.5.rst``
                   the label pool's allocation mended for the
                   sustained throughput
 =======  =======  ===========================================  ==========================
 
 Both parts that ship are release 1.5. The earlier release records keep
 the figures that the README gave for them when they were current.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 54a9926. Both parts are laid out again from one RTL,
+in which allocation passes over the labels of the last close pass and a
+line end closes a label every 3 cycles, so the block takes 0.9943 pixel
+per cycle on the lanes and 0.9885 on the belt case with a beat offered in
+every cycle (``release-1.5.rst``). The metal-only change of 1.3 is no
+longer built. The grade misses its power goal (45.97 mW against 45.0) and
+is signed off without the release bars, as the row in
+``signoff/pending`` says.
+
+The release build of commit 54a9926 ended with exit 0 in 73 minutes on
+2026-12-24::
+
+    SIGNOFF PASS ocu: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN ocu_133 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+Both density runs were open on TM2.c alone, the project's own checks and
+the paired equivalence (exit 0) passed on both parts, and the DEF files
+equalled those of the recorded runs: the 120 MHz part f0beba56 and the
+grade 4bd1878b.
 
 Release 1.4
 ===========
