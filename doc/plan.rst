@@ -773,7 +773,8 @@ pool's 256 labels of state and search, the four 400-bit run queue
 entries, and the scorer's feature buffer and close queue). ``LANES`` = 2
 and 3 save about 7,000 and 3,600 cells and meet the sustained throughput
 target on the belt case (0.9888 and 0.9886 in RTL simulation), but only
-up to about 22 and 32 closes a line, against 36 at four lanes, so
+up to about 22 and 32 closes a line, each from one placement, against 35
+at four lanes over 16 placements, so
 ``LANES`` is 4. The record of the first
 synthesis in ``runs/`` gives the counts per unit.
 

@@ -65,11 +65,37 @@ case                              before              after
 37 closes a line                  0.7899 to 0.8078    0.9281 to 0.9308
 ================================  ==================  ==================
 
-The mended block meets 0.95 up to 36 closes a line. From 37 on the
-scorer, at about 58 cycles a record with four lanes, falls behind. At
-21 closes the margin is 0.037 over twelve seeds. With ``LANES`` set to 2
-or 3 in a copy of the RTL, the belt case gives 0.9888 and 0.9886, and
-the sweep at seed 1 meets 0.95 up to 22 and 32 closes a line.
+This sweep ran three placements at each count but 21, and each of them
+meets 0.95 up to 36 closes a line. From 37 on the scorer, at about 58
+cycles a record with four lanes, falls behind. At 21 closes the margin
+is 0.037 over twelve seeds. With ``LANES`` set to 2 or 3 in a copy of
+the RTL, the belt case gives 0.9888 and 0.9886, and the sweep at seed 1,
+one placement per count, meets 0.95 up to 22 and 32 closes a line.
+
+Placements at 35 and 36 closes
+------------------------------
+
+Three placements at 36 closes did not bound the figure. The sweep was run
+again at 35 and 36 closes with 16 placements each (seeds 1 to 16) on the
+RTL of commit e6df335, unchanged up to f54a475, with the bench
+program that ``make belt-sweep`` builds::
+
+    scripts/belt_sweep.py --program <bench program> --out <folder> \
+        --seeds 1-1 --closes "35 36" --closes-seeds 1-16 --period 8.333 --jobs 8
+
+Every run's results matched the model's.
+
+================================  ==================  ==============
+closes a line                     pixel per cycle     under 0.95
+================================  ==================  ==============
+35, 16 placements                 0.9693 to 0.9743    0 of 16
+36, 16 placements                 0.9499 to 0.9544    1 of 16 (seed 7)
+================================  ==================  ==============
+
+The block therefore meets 0.95 up to 35 closes a line. At 36 the figure
+lies within 0.005 of the target on either side, and which side depends on
+the placement. The ``LANES`` = 2 and 3 figures above rest on one
+placement each and were not run again.
 
 Layouts
 =======
